@@ -233,8 +233,9 @@ North    ``in_*`` (184), ``pbuf_in``, ``clk``, ``rst_n``, ``scan_en``, ``test_mo
 South    ``pbuf_out``, ``cand_*`` (66), ``reg_*`` (79), ``reg_clk``, ``reg_rst_n``, ``scan_out``      711
 =======  ==========================================================================================  ====
 
-At two M7 tracks (0.128 um) per pin the north pins take about 96 um of the 258 um edge, centred on the
-spine.
+The passing bus takes every M7 track (0.064 um), so its 544 pins span 34.8 um centred on the spine and
+reach the bus flops with little routing over the lanes. The narrow interfaces take every second M5 track
+(0.096 um) within the spine's width.
 
 5.4 Routing layers
 ------------------

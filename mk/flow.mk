@@ -54,9 +54,12 @@ LANE_ENV = \
   MAX_ROUTING_LAYER=M5 \
   MIN_CLOCK_LAYER=M2 \
   ROUTING_ADJUSTMENT=0.15 \
+  SETUP_MARGIN_PS=10 \
   HOLD_MARGIN_PS=10 \
   ROUTE_ITERATIONS=10 \
-  ECO_REPAIR=0 \
+  ECO_REPAIR=1 \
+  ECO_SETUP_MARGIN_PS=2 \
+  ECO_HOLD_MARGIN_PS=3 \
   SCAN_CHAINS="clk 4" \
   SCAN_CHAIN_LIMIT=1300 \
   CLOCK_TREE_BUDGET_PS=200 \
@@ -134,7 +137,7 @@ check-floorplan: $(LANE_BUILD)/4_place.odb
 
 lane-cts: $(LANE_BUILD)/5_cts.odb
 
-$(LANE_BUILD)/5_cts.odb: $(LANE_BUILD)/4_place.odb flow/common/cts.tcl flow/common/legalize.tcl flow/common/fences.tcl flow/common/platform.tcl $(LANE_FLOW_SDC)
+$(LANE_BUILD)/5_cts.odb: $(LANE_BUILD)/4_place.odb flow/common/cts.tcl flow/common/legalize.tcl flow/common/hold.tcl flow/common/fences.tcl flow/common/platform.tcl $(LANE_FLOW_SDC)
 	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_cts.log flow/common/cts.tcl
 
 # -----------------------------------------------------------------------------
@@ -148,15 +151,19 @@ lane-final:        $(LANE_BUILD)/6_final.odb
 lane-gds:          $(LANE_BUILD)/6_final.gds
 lane-final-report: $(LANE_BUILD)/reports/6_final_pme_lane_func.txt
 
-$(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/5_cts.odb flow/common/global_route.tcl flow/common/legalize.tcl flow/common/fences.tcl \
+$(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/5_cts.odb flow/common/global_route.tcl flow/common/legalize.tcl flow/common/hold.tcl flow/common/fences.tcl \
                            flow/common/platform.tcl $(LANE_FLOW_SDC)
 	CORNERS="SS FF" $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_1_grt.log flow/common/global_route.tcl
 
 $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/common/detail_route.tcl
 	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_2_route.log flow/common/detail_route.tcl
 
+$(LANE_BUILD)/5_2_route.spef: $(LANE_BUILD)/5_2_route.odb flow/common/extract.tcl
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_2_extract.log flow/common/extract.tcl
+
 # Last violations repaired on the routed database, with extracted parasitics
-$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb flow/common/eco.tcl $(LANE_FLOW_SDC)
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_2_route.spef flow/common/eco.tcl \
+                           flow/common/legalize.tcl flow/common/hold.tcl $(LANE_FLOW_SDC)
 	CORNERS="SS FF" $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_3_eco.log flow/common/eco.tcl
 
 # -----------------------------------------------------------------------------

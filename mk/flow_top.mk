@@ -26,8 +26,9 @@ TOP_LANE_LEF    ?= $(BUILD)/pme_lane/pme_lane.lef
 TOP_LANE_LIB    ?= $(BUILD)/pme_lane/pme_lane_ss.lib
 TOP_LANE_LIB_FF ?= $(patsubst %_ss.lib,%_ff.lib,$(TOP_LANE_LIB))
 
-# Lane power for the drop estimate until the lane run reports its own
-TOP_LANE_POWER_MW ?= 40
+# Lane power for the placed top's drop estimate, from the routed lane's
+# power check (50.9 mW at TT, run L05)
+TOP_LANE_POWER_MW ?= 51
 
 TOP_FLOW_SDC ?= constraints/pme_top_flow.sdc
 TOP_FUNC_SDC ?= constraints/pme_top_func.sdc
@@ -109,16 +110,27 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/4_place.odb flow/top/place_image.tcl
 TOP_ROUTE_THREADS ?= 4
 TOP_LANE_GDS      ?= $(LANE_BUILD)/6_final.gds
 
-# Signals and the tree route on M2 to M7; M8 and M9 carry power alone.
+# Signals route on M2 to M7 and the tree on M4 to M7, near the M5 wires that
+# the tree was built for; M8 and M9 carry power alone. The bus inputs have
+# little setup room at SS, so hold repair takes only the two smallest delay
+# cells, after three HB4xp67 took 400 ps of one input's 371 ps (run T07).
+# Its margin is 5 ps, since the ECO stage repairs hold again on extracted
+# parasitics.
 TOP_ROUTE_ENV = $(TOP_ENV) \
   THREADS=$(TOP_ROUTE_THREADS) \
   MIN_ROUTING_LAYER=M2 \
   MAX_ROUTING_LAYER=M7 \
-  MIN_CLOCK_LAYER=M2 \
+  MIN_CLOCK_LAYER=M4 \
   ROUTING_ADJUSTMENT=0.25 \
-  HOLD_MARGIN_PS=10 \
+  UPPER_ROUTING_LAYERS=M6-M7 \
+  UPPER_ROUTING_ADJUSTMENT=0.10 \
+  SETUP_MARGIN_PS=10 \
+  HOLD_MARGIN_PS=5 \
+  HOLD_CELLS="HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*" \
   ROUTE_ITERATIONS=20 \
-  ECO_REPAIR=1
+  ECO_REPAIR=1 \
+  ECO_SETUP_MARGIN_PS=2 \
+  ECO_HOLD_MARGIN_PS=3
 
 TOP_ROUTE_OPENROAD = $(TOP_ROUTE_ENV) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 
@@ -130,20 +142,24 @@ top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/report
 
 # The tree balances the spine against the lanes' inner latency, which it
 # reads from their views.
-$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_LANE_LIB) flow/top/cts.tcl flow/top/clock_sinks.tcl \
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_LANE_LIB) flow/top/cts.tcl flow/top/clock_sinks.tcl flow/common/hold.tcl \
                         flow/common/fences.tcl flow/common/platform.tcl $(TOP_FLOW_SDC)
 	$(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_cts.log flow/top/cts.tcl
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_cts.odb $(TOP_LANE_LIB_FF) flow/top/global_route.tcl \
-                          flow/top/clock_sinks.tcl flow/common/global_route.tcl flow/common/legalize.tcl \
+                          flow/top/clock_sinks.tcl flow/common/global_route.tcl flow/common/legalize.tcl flow/common/hold.tcl \
                           flow/common/fences.tcl
 	CORNERS="SS FF" $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log flow/top/global_route.tcl
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/top/detail_route.tcl flow/common/detail_route.tcl
 	$(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log flow/top/detail_route.tcl
 
+$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/common/extract.tcl
+	$(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_2_extract.log flow/common/extract.tcl
+
 # Last violations repaired on the routed database, with extracted parasitics
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/legalize.tcl $(TOP_FLOW_SDC)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl \
+                          flow/common/legalize.tcl flow/common/hold.tcl $(TOP_FLOW_SDC)
 	CORNERS="SS FF" $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log flow/common/eco.tcl
 
 # Fill, netlist, DEF and parasitics come from one session

@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/legalize.tcl
+source $::env(FLOW_DIR)/common/hold.tcl
 
 read_db $build/4_place.odb
 source $platform_dir/setRC.tcl
@@ -117,8 +118,11 @@ while { $pending != {} } {
 # directly, because the table clock pins lie up to 90 um from the nearest leaf
 # buffer. The buffer delay and the wire delay per um are estimates, checked
 # by the report below.
+# The register-file buffer drives four clock pins on two macros, which took
+# a BUFx4 past the slew limit at SS (328 ps), so it is a BUFx8.
 set target         [mean [lindex [sink_latencies {}] 0]]
 set macro_buffer   BUFx4_ASAP7_75t_$primary_vt
+set group_buffer   BUFx8_ASAP7_75t_$primary_vt
 set buffer_delay   35
 set wire_delay     0.2
 set macro_groups   [dict create]
@@ -178,8 +182,12 @@ set macro_buffers {}
 foreach feed $macro_feeds {
   lassign $feed iterms net buffer_x buffer_y
   set name clkmacro_[llength $macro_buffers]
+  set cell $macro_buffer
+  if { [llength $iterms] > 1 } {
+    set cell $group_buffer
+  }
   insert_buffer \
-    -buffer_cell $macro_buffer \
+    -buffer_cell $cell \
     -load_pins   [lmap iterm $iterms {sta::find_pin [$iterm getName]}] \
     -location    [list $buffer_x $buffer_y] \
     -buffer_name $name \
@@ -249,7 +257,7 @@ set hold_before [dict create]
 foreach inst [$block getInsts] {
   dict set hold_before [$inst getName] 1
 }
-repair_timing -hold -hold_margin 10
+repair_hold $::env(HOLD_MARGIN_PS)
 
 # Hold buffers at the table pins can land on a table, up to 42 um from a
 # free row
@@ -258,7 +266,7 @@ legalize $block
 # Legalization moves the hold buffers of the table pins by up to the table
 # width, so hold is repaired once more on the legal placement.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+repair_hold $::env(HOLD_MARGIN_PS)
 legalize $block
 check_placement -verbose
 estimate_parasitics -placement

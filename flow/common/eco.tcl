@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/legalize.tcl
+source $::env(FLOW_DIR)/common/hold.tcl
 
 read_db $build/5_2_route.odb
 source $platform_dir/setRC.tcl
@@ -17,8 +18,7 @@ set_routing_layers \
 set block [ord::get_db_block]
 
 # The repair can be switched off for a level whose incremental detailed
-# routing fails, so that the routed database passes on unchanged. It is
-# written before extraction, which drops the router's patches.
+# routing fails, so that the routed database passes on unchanged.
 if { !$::env(ECO_REPAIR) } {
   write_db $build/5_3_eco.odb
   exit
@@ -27,12 +27,8 @@ if { !$::env(ECO_REPAIR) } {
 # -----------------------------------------------------------------------------
 # Extracted timing
 # -----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_3_eco_before.spef
-file delete $design.totCap
 foreach name $corners {
-  read_spef -corner $name $build/5_3_eco_before.spef
+  read_spef -corner $name $build/5_2_route.spef
 }
 
 set ::clock_tree_built 1
@@ -56,18 +52,37 @@ slack_lines $report before
 # legalization touch
 set locations [dict create]
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Slew is repaired first, since extraction showed signal nets over the limit
+# that global routing parasitics had passed (run L07)
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap
+repair_hold $::env(ECO_HOLD_MARGIN_PS)
+
+# Cells that the repair left alone are locked while the new and resized ones
+# are legalized, so that only their nets need routing again
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $locations $name] && [$inst getPlacementStatus] eq "PLACED"
+       && [dict get $locations $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -max_displacement {20 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $locations $name] && [dict get $locations $name] == [$inst getLocation] } {
+  if { [dict exists $locations $name]
+       && [dict get $locations $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -77,6 +92,27 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets in any violation that detailed routing left are routed again as well
+set violating 0
+set route_drc ""
+if { [file exists $reports/5_2_route_drc.rpt] } {
+  set stream [open $reports/5_2_route_drc.rpt]
+  set route_drc [read $stream]
+  close $stream
+}
+foreach {match names} [regexp -all -inline -line {^violation type: .*\n\s*srcs: (.*)$} $route_drc] {
+  foreach source $names {
+    if { [regexp {^net:(.+)$} $source -> name] } {
+      set net [$block findNet $name]
+      if { $net != "NULL" && ![$net isSpecial] && ![dict exists $touched $name] } {
+        dict set touched $name $net
+        incr violating
+      }
+    }
+  }
+}
+utl::info FLW 91 "$violating nets in route violations rerouted"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
@@ -84,7 +120,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-utl::info FLW 70 "[dict size $touched] nets rerouted after repair"
+utl::info FLW 90 "[dict size $touched] nets rerouted after repair"
 
 # -----------------------------------------------------------------------------
 # Detailed routing of the touched nets

@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/legalize.tcl
+source $::env(FLOW_DIR)/common/hold.tcl
 
 read_db $build/5_cts.odb
 source $platform_dir/setRC.tcl
@@ -33,7 +34,7 @@ foreach inst [$block getInsts] {
 # The tree stage repaired the slow corner only. Both are loaded here, so that
 # a hold buffer added for FF is checked against SS setup.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_hold $::env(HOLD_MARGIN_PS)
 legalize $block
 check_placement
 
@@ -41,6 +42,12 @@ check_placement
 # Global routing
 # -----------------------------------------------------------------------------
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# Layers above every cell and pin need little of the derate that models pin
+# access, and a level can give them a smaller one
+if { [info exists ::env(UPPER_ROUTING_LAYERS)] } {
+  set_global_routing_layer_adjustment $::env(UPPER_ROUTING_LAYERS) $::env(UPPER_ROUTING_ADJUSTMENT)
+}
 
 # A routing that ends with overflow is kept and its overflow reported, so
 # that detailed routing and the stage report show where it lies
@@ -56,9 +63,16 @@ global_route \
 estimate_parasitics -global_routing
 repair_design
 
+# Setup is repaired with a margin, because the lane's worst path read 8 ps
+# worse once extracted than on global routing parasitics
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+# A level can correct its clock on routed parasitics ahead of the repair
+if { [info procs adjust_clock] ne "" } {
+  adjust_clock
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_hold $::env(HOLD_MARGIN_PS)
 legalize $block
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 check_placement -verbose

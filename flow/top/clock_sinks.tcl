@@ -172,3 +172,73 @@ proc write_stage_report { path block figures lane_liberty } {
   puts $report [format "%-26s %.2f" "hold_buffer_share_pct" [expr { 100.0 * $hold_area / $cell_area }]]
   close $report
 }
+
+# A lane register sees its pin's latency plus the inner tree of its view.
+# The middle of the spine flops' range is set on the middle of the lane
+# registers' range, since the skew limit spans both levels and the spine's
+# late tail lay outside the lanes' range when the means were balanced (run
+# T09). Whichever level is early gets delay buffers at its start, one at a
+# time, until the gap is under half a buffer. The refresh command brings the
+# parasitics up to date after each.
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc level_gap { spine_names lane_names inner } {
+  set spine [arrivals $spine_names]
+  set spine_middle [expr { ([tcl::mathfunc::min {*}$spine] + [tcl::mathfunc::max {*}$spine]) / 2.0 }]
+  return [expr { $spine_middle - [mean [arrivals $lane_names]] - $inner }]
+}
+
+proc balance_levels { block inner prefix refresh } {
+  set groups      [clock_sink_groups $block]
+  set spine_names [dict get $groups spine]
+  set lane_names  [dict get $groups lanes]
+  set clock_net   [$block findNet clk]
+  # The hub drives the buffers beside the lane pins
+  lassign [split [lindex $lane_names 0] /] lane_name
+  set lane_buffer [[[[$block findInst $lane_name] findITerm clk] getNet] getFirstOutput]
+  set hub [[[[[$lane_buffer getInst] findITerm A] getNet] getFirstOutput] getInst]
+  set delay_cell  BUFx2_ASAP7_75t_$::primary_vt
+  set dbu         [$block getDbUnitsPerMicron]
+
+  set gap       [level_gap $spine_names $lane_names $inner]
+  set delays    0
+  set last_step 15.0
+  utl::info FLW 71 [format "spine minus lane range middles before balance: %.1f ps" $gap]
+  while { abs($gap) > $last_step / 2.0 && $delays < 40 } {
+    # The lane branch runs from where it forks off the spine tree through
+    # earlier delay buffers to the hub, and every other load of the fork net
+    # starts the spine tree
+    set branch [$hub findITerm A]
+    while { [$branch getNet] != $clock_net && [llength [net_loads [$branch getNet]]] == 1 } {
+      set branch [[[[$branch getNet] getFirstOutput] getInst] findITerm A]
+    }
+    if { $gap > 0 } {
+      set loads [list [$hub findITerm A]]
+    } else {
+      set loads [lsearch -all -inline -not -exact [net_loads [$branch getNet]] $branch]
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    set name $prefix$delays
+    insert_buffer \
+      -buffer_cell $delay_cell \
+      -load_pins   [lmap iterm $loads {sta::find_pin [$iterm getName]}] \
+      -location    [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name $name \
+      -net_name    ${name}_net
+    {*}$refresh
+    set next [level_gap $spine_names $lane_names $inner]
+    set last_step [expr { abs($gap - $next) }]
+    set gap $next
+    incr delays
+  }
+  utl::info FLW 72 [format "%d delay buffers, spine minus lane range middles %.1f ps" $delays $gap]
+  return $delays
+}

@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/fences.tcl
+source $::env(FLOW_DIR)/common/hold.tcl
 source $::env(FLOW_DIR)/top/clock_sinks.tcl
 set stage_start [clock seconds]
 
@@ -75,8 +76,170 @@ join_fences $block
 detailed_placement
 estimate_parasitics -placement
 
-# Loads of the port net now are the spine tree's roots
-set spine_roots [$clock_net getITerms]
+# -----------------------------------------------------------------------------
+# Spine leaf balance
+# -----------------------------------------------------------------------------
+# The builder gives the gated registers BUFx12 leaves and the free-running
+# ones BUFx4 leaves behind a deeper tree, so the free leaves came up to 70 ps
+# after the gated ones (run T01). Each leaf is moved towards the flops'
+# median, in steps of one drive strength. A late leaf whose own buffer is
+# slow, because it drives a long wire, gets a stronger one up to BUFx8. Any
+# other late leaf gets a stronger driver one level up, since stronger leaves
+# load that driver and came later still (run T03). An early leaf gets a
+# weaker driver, down to BUFx4 for the clock-pin slew, and then a delay
+# buffer ahead of it. Ten rounds at most are run.
+
+# Flop clock pins on clk by the leaf net that drives them
+proc spine_leaves {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if { [string match SDF* [[$inst cell] name]] } {
+      set net [[[sta::sta_to_db_inst $inst] findITerm CLK] getNet]
+      dict lappend leaves [$net getName] $pin
+    }
+  }
+  return $leaves
+}
+set leaves [spine_leaves]
+
+# Clock root of a net: the first cell upstream that is not a buffer, which
+# is a clock gate, or else the clock port
+proc clock_root { net } {
+  while { 1 } {
+    set source [$net getFirstOutput]
+    if { $source == "NULL" } {
+      return port
+    }
+    set inst [$source getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# A flop that the builder clustered with sinks far away is moved to the
+# nearest leaf of the same clock root, which is the same clock, gated or not
+set dbu_um [expr { double($dbu) }]
+set leaf_places [dict create]
+dict for {name pins} $leaves {
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  dict set leaf_places $name [list [clock_root $net] [expr { $x / $dbu_um }] [expr { $y / $dbu_um }]]
+}
+set far_sink    40.0
+set moved_sinks 0
+dict for {name pins} $leaves {
+  lassign [dict get $leaf_places $name] root leaf_x leaf_y
+  foreach pin $pins {
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    lassign [pin_location $iterm] x y
+    if { abs($x - $leaf_x) + abs($y - $leaf_y) < $far_sink } {
+      continue
+    }
+    set best ""
+    set best_distance $far_sink
+    dict for {other place} $leaf_places {
+      lassign $place other_root other_x other_y
+      set distance [expr { abs($x - $other_x) + abs($y - $other_y) }]
+      if { $other_root eq $root && $other ne $name && $distance < $best_distance } {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if { $best ne "" } {
+      $iterm disconnect
+      $iterm connect [$block findNet $best]
+      incr moved_sinks
+    }
+  }
+}
+utl::info FLW 77 "$moved_sinks far sinks moved to a nearer leaf"
+estimate_parasitics -placement
+
+set leaves [spine_leaves]
+
+set flop_arrivals {}
+dict for {name pins} $leaves {
+  lappend flop_arrivals {*}[lmap pin $pins {pin_arrival $pin}]
+}
+set flop_arrivals [lsort -real $flop_arrivals]
+set leaf_target [lindex $flop_arrivals [expr { [llength $flop_arrivals] / 2 }]]
+
+set drive_steps     {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+set leaf_window     8.0
+set slow_leaf       45.0
+set leaf_delay_cell BUFx2_ASAP7_75t_$primary_vt
+set leaf_changes    0
+set leaf_delays     0
+for { set round 0 } { $round < 10 } { incr round } {
+  set leaf_means [dict create]
+  dict for {name pins} $leaves {
+    dict set leaf_means $name [mean [lmap pin $pins {pin_arrival $pin}]]
+  }
+
+  set resizes {}
+  set delays  {}
+  set raised  {}
+  dict for {name value} $leaf_means {
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    set input  [$driver findITerm A]
+    if { $input == "NULL" } {
+      continue
+    }
+    set own_delay [expr { [arrival_of [[$driver getFirstOutput] getName]] - [arrival_of [$input getName]] }]
+    set step [lsearch $drive_steps [regsub {_ASAP7.*} [[$driver getMaster] getName] {}]]
+    if { $value > $leaf_target + $leaf_window && $own_delay > $slow_leaf && $step >= 0 && $step < 3 } {
+      lappend resizes [list $driver [lindex $drive_steps [expr { $step + 1 }]]]
+    } elseif { $value > $leaf_target + $leaf_window } {
+      set source [[$input getNet] getFirstOutput]
+      if { $source == "NULL" || [lsearch $raised [[$source getInst] getName]] >= 0 } {
+        continue
+      }
+      set parent [$source getInst]
+      set step [lsearch $drive_steps [regsub {_ASAP7.*} [[$parent getMaster] getName] {}]]
+      if { $step >= 0 && $step < [llength $drive_steps] - 1 } {
+        lappend resizes [list $parent [lindex $drive_steps [expr { $step + 1 }]]]
+        lappend raised [$parent getName]
+      }
+    } elseif { $value < $leaf_target - $leaf_window } {
+      if { $step > 0 } {
+        lappend resizes [list $driver [lindex $drive_steps [expr { $step - 1 }]]]
+      } else {
+        lappend delays $input
+      }
+    }
+  }
+
+  # Masters are swapped in the database first and the parasitics rebuilt,
+  # and only then are the delay buffers put in
+  foreach resize $resizes {
+    lassign $resize inst cell
+    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_$primary_vt]
+  }
+  estimate_parasitics -placement
+  foreach input $delays {
+    insert_buffer \
+      -buffer_cell $leaf_delay_cell \
+      -load_pins   [sta::find_pin [$input getName]] \
+      -location    [pin_location $input] \
+      -buffer_name clkleaf_$leaf_delays \
+      -net_name    clkleaf_${leaf_delays}_net
+    incr leaf_delays
+  }
+  set changes [expr { [llength $resizes] + [llength $delays] }]
+  estimate_parasitics -placement
+  incr leaf_changes $changes
+  utl::info FLW 75 [format "leaf balance round %d: median %.1f ps, %d changes" $round $leaf_target $changes]
+  if { $changes == 0 } {
+    break
+  }
+}
+join_fences $block
+detailed_placement
+estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Lane branch
@@ -132,44 +295,7 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Balance of the two levels
 # -----------------------------------------------------------------------------
-# A lane register sees its pin's latency plus the inner tree of its view, and
-# the spine flops must meet the mean of that. Whichever side is early gets
-# delay buffers at its start, one at a time, until the gap is under half a
-# buffer.
-set groups      [clock_sink_groups $block]
-set spine_names [dict get $groups spine]
-set lane_names  [dict get $groups lanes]
-set delay_cell  BUFx2_ASAP7_75t_$primary_vt
-
-proc level_gap {} {
-  upvar spine_names spine_names lane_names lane_names inner inner
-  return [expr { [mean [arrivals $spine_names]] - [mean [arrivals $lane_names]] - $inner }]
-}
-
-set gap        [level_gap]
-set delays     0
-set last_step  15.0
-utl::info FLW 71 [format "spine minus lane registers before balance: %.1f ps" $gap]
-while { abs($gap) > $last_step / 2.0 && $delays < 40 } {
-  set name clkdelay_$delays
-  if { $gap > 0 } {
-    set loads [list [$hub findITerm A]]
-  } else {
-    set loads $spine_roots
-  }
-  insert_buffer \
-    -buffer_cell $delay_cell \
-    -load_pins   [lmap iterm $loads {sta::find_pin [$iterm getName]}] \
-    -location    [pin_location [lindex $loads 0]] \
-    -buffer_name $name \
-    -net_name    ${name}_net
-  estimate_parasitics -placement
-  set next [level_gap]
-  set last_step [expr { abs($gap - $next) }]
-  set gap $next
-  incr delays
-}
-utl::info FLW 72 [format "%d delay buffers, spine minus lane registers %.1f ps" $delays $gap]
+set delays [balance_levels $block $inner clkdelay_ {estimate_parasitics -placement}]
 join_fences $block
 detailed_placement
 estimate_parasitics -placement
@@ -181,7 +307,7 @@ estimate_parasitics -placement
 # the arrival nearest the spine mean. Each candidate is tried in place,
 # because the macro's pin load slows the net it joins. Nets behind a clock
 # gate are never taken, so the queue always sees the free-running clock.
-set spine_mean [mean [arrivals $spine_names]]
+set spine_mean [mean [arrivals [dict get [clock_sink_groups $block] spine]]]
 set queue_names [lmap iterm $queue_pins {$iterm getName}]
 lassign [pin_location [lindex $queue_pins 0]] pin_x pin_y
 set reach 30.0
@@ -216,9 +342,10 @@ estimate_parasitics -placement
 
 set tree_report $reports/5_cts_tree.txt
 write_stage_report $tree_report $block [list \
-  stage       "5_cts, tree before repair" \
-  delay_cells $delays \
-  lane_buffer $lane_buffer] $lane_liberty
+  stage        "5_cts, tree before repair" \
+  delay_cells  $delays \
+  leaf_changes $leaf_changes \
+  lane_buffer  $lane_buffer] $lane_liberty
 
 # -----------------------------------------------------------------------------
 # Port budgets on the built tree, timing repair
@@ -229,7 +356,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_hold $::env(HOLD_MARGIN_PS)
 join_fences $block
 join_hold_buffers $block
 

@@ -102,10 +102,11 @@ place_macro -macro_name [[lindex $queue 0] getName] -orientation R0 \
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-# Edge pins sit in the edge channel outside the core. The passing bus uses M7
-# at two tracks, so it can cross over the lanes, and the same bit leaves south
-# below where it enters north. Narrow interfaces use M5 at two tracks inside
-# the spine width.
+# Edge pins sit in the edge channel outside the core. The passing bus uses
+# every M7 track, so that it spans little more than the spine and reaches the
+# fences without a long run over the lanes on M6, which overflowed at two
+# tracks (run T02). The same bit leaves south below where it enters north.
+# Narrow interfaces use M5 at two tracks inside the spine width.
 proc bus_bits { name width } {
   set bits {}
   for { set i 0 } { $i < $width } { incr i } {
@@ -132,7 +133,7 @@ proc place_pin_row { pins layer edge pitch center offset depth } {
 
 set center [expr { $die_width / 2.0 }]
 set m5_pitch 0.096
-set m7_pitch 0.128
+set m7_pitch 0.064
 
 set north_pins [concat \
   [bus_bits in_data 128] [bus_bits in_bytes 16] [bus_bits in_offset 24] \

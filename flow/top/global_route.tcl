@@ -10,8 +10,20 @@ foreach name {5_1_congestion.rpt 5_1_congestion_repair.rpt} {
   file delete $::env(BUILD_DIR)/reports/$name
 }
 
-source $::env(FLOW_DIR)/common/global_route.tcl
 source $::env(FLOW_DIR)/top/clock_sinks.tcl
+
+# The lane branch runs half the die on M6 and M7 and came out 13 ps faster
+# on routed parasitics than the M5 estimate that balanced it, and the spine
+# flops 18 ps slower (run T08), so the two levels are balanced again here.
+proc adjust_clock {} {
+  set block [ord::get_db_block]
+  set lane_liberty [lindex [lsearch -all -inline $::macro_libs(SS) *pme_lane*] 0]
+  lassign [lane_tree_paths $lane_liberty] inner_min inner_max
+  set inner [expr { ($inner_min + $inner_max) / 2.0 }]
+  balance_levels $block $inner clkdelay_route_ {estimate_parasitics -global_routing}
+}
+
+source $::env(FLOW_DIR)/common/global_route.tcl
 
 # -----------------------------------------------------------------------------
 # Report
