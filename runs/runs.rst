@@ -5,13 +5,13 @@ Pachanga-PME Runs
 Each run that decided something is listed below with the stage it reached and its figures. Slack is at SS
 with 5% OCV and 25 ps setup uncertainty. Runs before C01 are before the clock tree (ideal clocks and
 placement parasitics), and hold there is not a sign-off figure. From L01 on, hold is at FF, L01 and L03
-are at global routing parasitics, L05 is extracted against the functional SDC, and T01 is after the tree
-with placement parasitics. Overflow is in gcell edges, and DRC is the detailed router's count (L01 was
+are at global routing parasitics, L05, L07 and L08 are extracted against the functional SDC, T01 is after the
+tree with placement parasitics, and T07 and T10 are at global routing parasitics. Overflow is in gcell edges, and DRC is the detailed router's count (L01 was
 stopped at 4,710 violations).
 
-=====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ======================
+=====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ========================
 Run    Level     Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow    DRC    Area um2   Record
-=====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ======================
+=====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ========================
 R01    pme_lane  placement   n/r       n/r       n/r         8,437       --     n/r        r01_lane_trial.rst
 R02    pme_lane  placement   +6.8      0         +19.6       0           --     9,514      r01_lane_trial.rst
 R03    pme_top   placement   +55.5     0         -9.1        n/r         --     n/r        r02_top_trial.rst
@@ -24,6 +24,10 @@ L03    pme_lane  global rte  -48.6     -1,274.6  +10.0       0           --     
 L04    pme_lane  global rte  n/r       n/r       n/r         4,643       --     n/r        r05_lane_route.rst
 L05    pme_lane  GDS         -8.3      -8.3      +1.6        0           1      3,684      r05_lane_route.rst
 T01    pme_top   global rte  +9.5      0         +4.3        stopped     --     2,776      r06_top_tree.rst
-=====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ======================
+L07    pme_lane  GDS         +17.5     0         +6.0        0           1      3,706      r08_lane_eco.rst
+L08    pme_lane  GDS         +17.5     0         +6.0        0           11     3,707      r08_lane_eco.rst
+T07    pme_top   global rte  -33.1     -117.6    +4.1        0           --     2,874      r09_top_tree_balance.rst
+T10    pme_top   global rte  +16.4     0         +5.0        0           --     2,773      r09_top_tree_balance.rst
+=====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ========================
 
 Area is the standard-cell area without macros, and n/r marks a figure that was not recorded.

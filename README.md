@@ -16,37 +16,37 @@ and the candidate queue near the south edge.*
 ## Status
 
 The RTL is frozen (doc/plan.rst, section 9): lane outline 104.004 x 177.390 um, die outline
-238.248 x 361.260 um, 86,069.5 um2. The lane is routed and streamed to GDS, with its views written from
-the routed database one corner a session (run L05). The top has its passing-bus fences rebuilt and its
-clock tree built (run T01); its global routing did not finish in this pass, so the top has no routed
-database, GDS, flat timing or layout sign-off yet. The design is **not signed off**. Every miss and
-every check that has not run on a routed database stands in `signoff/pending`.
+238.248 x 361.260 um, 86,069.5 um2. The lane is routed and streamed to GDS with its views written from the
+routed database one corner a session (run L08), and its whole sign-off run has passed every check but
+routing, which finds the detailed router's last violations. The top has a balanced clock tree and a
+global routing without overflow (run T10); its detailed routing, GDS, flat timing and sign-off have not
+completed at this commit. The design is **not signed off**. Every miss and every check that has not run
+on a routed database stands in `signoff/pending`.
 
-The lane figures come from run L05 on the flow scripts of the commit that holds this README and from
-its sign-off runs S01, the top's from run T01 on the same scripts with lane views written from L05's clock
-tree stage, and the function figures from run F01 on the RTL and testbench of commit 155f299, which have
-not changed since.
+The lane figures come from run L08 and its whole sign-off run, the top's from run T10, both on the flow
+scripts of the commit that holds this README, and the function figures from run F01 on the RTL and
+testbench of commit 155f299, which have not changed since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | -8.3 ps setup at SS, 1 of 9,930 endpoints (sign-off timing, open) | S01 |
-| Hold, lane | no violation at SS and FF | +1.6 ps worst, both modes at SS and FF (sign-off timing, passed) | S01 |
-| Core clock and hold, top | as above | +9.5 ps setup, +4.3 ps hold at SS after the tree, placement parasitics | T01 |
+| Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +17.5 ps setup at SS, extracted (sign-off timing, passed) | L08 |
+| Hold, lane | no violation at SS and FF | +6.0 ps worst at FF, extracted (sign-off timing, passed) | L08 |
+| Core clock and hold, top | as above | +16.4 ps setup at SS, +7.3 ps hold at SS and +5.0 ps at FF, global routing parasitics | T10 |
 | Throughput | at least 144 Gb/s | 144.14 Gb/s | F01 |
 | Candidate latency without contention | at most 21 cycles | 18 cycles | F01 |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | F01 |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 85% | F01 |
-| Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,208 after synthesis, 25,106 routed, 4 offsets | L05 |
-| Hold buffers | under 10% of cell area | lane 6.93%, top 6.80% after its tree | L05, T01 |
-| SLVT share | at most 25% of cells | lane 13.02%, top 9.51% | L05, T01 |
-| Lane utilization | 54% | 54.68% routed | L05 |
+| Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,208 after synthesis, 24,331 routed, 4 offsets | L08 |
+| Hold buffers | under 10% of cell area | lane 7.52% routed, top 6.82% at global routing | L08, T10 |
+| SLVT share | at most 25% of cells | lane 13.49%, top 9.51% | L08, T01 |
+| Lane utilization | 54% | 54.80% routed | L08 |
 | Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them | T01 |
 | Scan chains | at most 1,300 flops, no mixed clocks | lane 1,148 to 1,149, spine 1,277 to 1,279 and 85 | L05, T01 |
 | Scan shift | a pattern through every chain | 20 of 20 chains pass, routed lane netlist inside the top's tree-stage netlist (`make scan-shift`) | L05, T01 |
-| Skew and insertion | 100 ps and 600 ps over both levels | 88 ps over 414 to 502 ps, estimated from the lane's view at its tree stage; flat timing not run | T01 |
-| Lane DRC and LVS | no class of error beyond a stock block's | DRC deck passed; routing and LVS find 1 short left by the router | S01 |
+| Skew and insertion | 100 ps and 600 ps over both levels | 79 ps over 420 to 498 ps after the tree, 91 ps on global routing parasitics, both estimated from the lane's routed view; flat timing not run | T10 |
+| Lane DRC and LVS | no class of error beyond a stock block's | DRC deck and LVS passed; routing check finds the router's last violations | L08 |
 | Static IR drop | 1% lane, 2% top | not run on a routed database | |
-| Sign-off | SIGNOFF PASS flat and per partition | lane timing and layout groups run, see `runs/r07_lane_signoff.rst`; top not routed | L05 |
+| Sign-off | SIGNOFF PASS flat and per partition | lane: whole run, open on routing only; top not detailed-routed | L08 |
 
 ## Tools
 
