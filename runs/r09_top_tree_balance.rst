@@ -54,6 +54,18 @@ Core sinks spread           136.5 ps    123.0 ps    91.3 ps
 Hold buffer area            10.13%      6.81%       6.82%
 ==========================  ==========  ==========  ==========
 
-T11 takes T10's settings with the views of lane run L08 from the tree to GDS. Figures are from
+T11 took T10's settings with the views of lane run L08 from the tree towards GDS. Its tree and global
+routing repeated T10's, and detailed routing stopped in its first iteration at the north and south pin
+rows:
+
+::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net pbuf_in[533] in worker of routeBox
+                     ( 135660 359100 ) ( 139650 361260 ).
+
+Ten such errors name passing-bus bits on both edges. Pins on every M7 track leave the router no access
+between neighbours, so the bus pin rows must be spread again without the fan-in over the lanes that
+overflowed at two tracks, for example by sharing the bus between M7 and a second vertical layer within
+the spine's width. The top has no routed database in this pass. Figures are from
 ``build/pme_top/reports/5_cts_tree.txt`` and ``5_1_grt.txt``. Skew on global routing parasitics is an
 estimate; the limit is judged by flat timing on extracted parasitics, which has not run.

@@ -7,7 +7,7 @@ with 5% OCV and 25 ps setup uncertainty. Runs before C01 are before the clock tr
 placement parasitics), and hold there is not a sign-off figure. From L01 on, hold is at FF, L01 and L03
 are at global routing parasitics, L05, L07 and L08 are extracted against the functional SDC, T01 is after the
 tree with placement parasitics, and T07 and T10 are at global routing parasitics. Overflow is in gcell edges, and DRC is the detailed router's count (L01 was
-stopped at 4,710 violations).
+stopped at 4,710 violations, and T11 stopped with pin access errors).
 
 =====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ========================
 Run    Level     Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow    DRC    Area um2   Record
@@ -28,6 +28,7 @@ L07    pme_lane  GDS         +17.5     0         +6.0        0           1      
 L08    pme_lane  GDS         +17.5     0         +6.0        0           11     3,707      r08_lane_eco.rst
 T07    pme_top   global rte  -33.1     -117.6    +4.1        0           --     2,874      r09_top_tree_balance.rst
 T10    pme_top   global rte  +16.4     0         +5.0        0           --     2,773      r09_top_tree_balance.rst
+T11    pme_top   detail rte  n/r       n/r       n/r         0           stop   n/r        r09_top_tree_balance.rst
 =====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ========================
 
 Area is the standard-cell area without macros, and n/r marks a figure that was not recorded.

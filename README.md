@@ -17,11 +17,12 @@ and the candidate queue near the south edge.*
 
 The RTL is frozen (doc/plan.rst, section 9): lane outline 104.004 x 177.390 um, die outline
 238.248 x 361.260 um, 86,069.5 um2. The lane is routed and streamed to GDS with its views written from the
-routed database one corner a session (run L08), and its whole sign-off run has passed every check but
-routing, which finds the detailed router's last violations. The top has a balanced clock tree and a
-global routing without overflow (run T10); its detailed routing, GDS, flat timing and sign-off have not
-completed at this commit. The design is **not signed off**. Every miss and every check that has not run
-on a routed database stands in `signoff/pending`.
+routed database one corner a session (run L08), and its whole sign-off run passed 25 checks and is
+open on routing, which finds the detailed router's last violations. The top has a balanced clock tree and a
+global routing without overflow (run T10); its detailed routing stopped on pin access at the passing-bus
+pin rows (run T11), so the top has no routed database, GDS, flat timing or layout sign-off yet. The
+design is **not signed off**. Every miss and every check that has not run on a routed database stands
+in `signoff/pending`.
 
 The lane figures come from run L08 and its whole sign-off run, the top's from run T10, both on the flow
 scripts of the commit that holds this README, and the function figures from run F01 on the RTL and
@@ -46,7 +47,7 @@ testbench of commit 155f299, which have not changed since.
 | Skew and insertion | 100 ps and 600 ps over both levels | 79 ps over 420 to 498 ps after the tree, 91 ps on global routing parasitics, both estimated from the lane's routed view; flat timing not run | T10 |
 | Lane DRC and LVS | no class of error beyond a stock block's | DRC deck and LVS passed; routing check finds the router's last violations | L08 |
 | Static IR drop | 1% lane, 2% top | not run on a routed database | |
-| Sign-off | SIGNOFF PASS flat and per partition | lane: whole run, open on routing only; top not detailed-routed | L08 |
+| Sign-off | SIGNOFF PASS flat and per partition | lane: whole run, 25 checks passed, open on routing, and `record` failed since the run was not recorded; top not routed | L08 |
 
 ## Tools
 
