@@ -233,9 +233,14 @@ North    ``in_*`` (184), ``pbuf_in``, ``clk``, ``rst_n``, ``scan_en``, ``test_mo
 South    ``pbuf_out``, ``cand_*`` (66), ``reg_*`` (79), ``reg_clk``, ``reg_rst_n``, ``scan_out``      711
 =======  ==========================================================================================  ====
 
-The passing bus takes every M7 track (0.064 um), so its 544 pins span 34.8 um centred on the spine and
-reach the bus flops with little routing over the lanes. The narrow interfaces take every second M5 track
-(0.096 um) within the spine's width.
+The passing bus and both clocks take every M7 track (0.064 um) that no M7 strap of the top grid covers, so
+that the 545 pins of each edge span 41.0 um (x 98.6 to 139.7 um) centred on the die, and a bus bit leaves
+south below where it enters north. The ports take every second M3 track (0.072 um) in the middle of the
+spine (north 207 pins over 14.8 um, south 166 over 11.9 um). Global routing gets no layer but M7 in the edge
+channel under the bus, and M3 only over the ports, so each bit runs on its own M7 track into the core and
+goes down to its flop there (run record "T12 to T17: Top Pin Rows and the Routed Top"). Pins on M5 or M3
+beside the bus let the router stack the vias of nine neighbouring bits in one gcell at the pin row, where
+detailed routing found no path.
 
 5.4 Routing layers
 ------------------

@@ -49,6 +49,11 @@ if { [info exists ::env(UPPER_ROUTING_LAYERS)] } {
   set_global_routing_layer_adjustment $::env(UPPER_ROUTING_LAYERS) $::env(UPPER_ROUTING_ADJUSTMENT)
 }
 
+# A level can close regions of some layers
+if { [info procs adjust_routing_regions] ne "" } {
+  adjust_routing_regions
+}
+
 # A routing that ends with overflow is kept and its overflow reported, so
 # that detailed routing and the stage report show where it lies
 global_route \

@@ -205,6 +205,10 @@ proc balance_levels { block inner prefix refresh } {
   lassign [split [lindex $lane_names 0] /] lane_name
   set lane_buffer [[[[$block findInst $lane_name] findITerm clk] getNet] getFirstOutput]
   set hub [[[[[$lane_buffer getInst] findITerm A] getNet] getFirstOutput] getInst]
+  # past any delay buffers that balance_lane_pins put ahead of one lane
+  while { [llength [net_loads [[$hub findITerm Y] getNet]]] == 1 } {
+    set hub [[[[$hub findITerm A] getNet] getFirstOutput] getInst]
+  }
   set delay_cell  BUFx2_ASAP7_75t_$::primary_vt
   set dbu         [$block getDbUnitsPerMicron]
 
@@ -240,5 +244,50 @@ proc balance_levels { block inner prefix refresh } {
     incr delays
   }
   utl::info FLW 72 [format "%d delay buffers, spine minus lane range middles %.1f ps" $delays $gap]
+  return $delays
+}
+
+# The four lane branches are built alike, but on global routing parasitics
+# their clock pins spread over 29 ps (run T16), which put the core sinks
+# 105 ps apart. Each pin more than a threshold earlier than the latest gets a
+# delay buffer ahead of the buffer beside it, a round at a time, with the
+# parasitics brought up to date after each round.
+proc balance_lane_pins { block threshold prefix refresh } {
+  set lane_names [dict get [clock_sink_groups $block] lanes]
+  set delay_cell BUFx2_ASAP7_75t_$::primary_vt
+  set dbu        [$block getDbUnitsPerMicron]
+  set values     [arrivals $lane_names]
+  set before     [expr { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] }]
+  set delays     0
+  for { set round 0 } { $round < 6 } { incr round } {
+    set latest  [tcl::mathfunc::max {*}$values]
+    set changed 0
+    foreach name $lane_names value $values {
+      if { $latest - $value <= $threshold } {
+        continue
+      }
+      lassign [split $name /] lane_name
+      set lane_buffer [[[[$block findInst $lane_name] findITerm clk] getNet] getFirstOutput]
+      set input [[$lane_buffer getInst] findITerm A]
+      lassign [$input getAvgXY] found x y
+      set buffer $prefix$delays
+      insert_buffer \
+        -buffer_cell $delay_cell \
+        -load_pins   [list [sta::find_pin [$input getName]]] \
+        -location    [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name $buffer \
+        -net_name    ${buffer}_net
+      incr delays
+      set changed 1
+    }
+    if { !$changed } {
+      break
+    }
+    {*}$refresh
+    set values [arrivals $lane_names]
+  }
+  set after [expr { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] }]
+  utl::info FLW 95 [format "lane clock pins spread %.1f ps, %.1f ps after %d delay buffers" \
+    $before $after $delays]
   return $delays
 }

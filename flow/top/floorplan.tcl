@@ -102,11 +102,18 @@ place_macro -macro_name [[lindex $queue 0] getName] -orientation R0 \
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-# Edge pins sit in the edge channel outside the core. The passing bus uses
-# every M7 track, so that it spans little more than the spine and reaches the
-# fences without a long run over the lanes on M6, which overflowed at two
-# tracks (run T02). The same bit leaves south below where it enters north.
-# Narrow interfaces use M5 at two tracks inside the spine width.
+# Pins stand in the edge channels. The passing bus and the clocks are on M7,
+# one a track; the ports are on M3, two tracks apart, in the middle of the
+# spine. Each bit goes on along its own track into the core and down to the
+# cells there, so that their vias spread. With the bus on M7 and the ports
+# on M5 beside it, global routing stacked the vias of nine neighbours in one
+# gcell at the pin row and detailed routing found no path (DRT-0255, runs
+# T11 and T12); global routing therefore gets no other layer in the channel
+# under the rows (global_route.tcl), and the M7 tracks under the straps,
+# where a bit could not go on into the core, carry no pin. With the ports on
+# M7 as well, twice as many bits turned onto M6 over the lanes to reach the
+# spine, and global routing overflowed there (run T14). The same bus bit
+# leaves south below where it enters north.
 proc bus_bits { name width } {
   set bits {}
   for { set i 0 } { $i < $width } { incr i } {
@@ -115,48 +122,106 @@ proc bus_bits { name width } {
   return $bits
 }
 
-proc place_pin_row { pins layer edge pitch center offset depth } {
-  upvar die_height die_height
-  set count [llength $pins]
-  set start [expr { $center - ($count - 1) * $pitch / 2.0 }]
-  set start [expr { $offset + round(($start - $offset) / $pitch * 2) * $pitch / 2 }]
-  set y [expr { $edge eq "north" ? $die_height - $depth / 2.0 : $depth / 2.0 }]
-  set width [expr { $layer eq "M7" ? 0.032 : 0.024 }]
-  set x $start
-  foreach pin $pins {
-    place_pin -pin_name $pin -layer $layer -location [list $x $y] \
-      -pin_size [list $width $depth] -placed_status
-    set x [expr { $x + $pitch }]
+# M7 tracks outside the strap pairs of the top grid (flow/top/pdn.tcl: a
+# 0.544 um strap of each net, 0.224 um apart, every 10.8 um from 2.0 um
+# inside the core), with 0.1 um kept clear on both sides
+set m7_pitch     0.064
+set m7_offset    0.016
+set m7_width     0.032
+set m3_pitch     0.036
+set m3_offset    0.009
+set m3_width     0.018
+set pin_depth    0.256
+set strap_pitch  10.8
+set strap_offset 2.0
+set strap_width  0.544
+set strap_gap    0.224
+set strap_clear  0.1
+
+proc free_m7_tracks {} {
+  upvar die_width die_width edge_channel edge_channel m7_pitch m7_pitch m7_offset m7_offset \
+    m7_width m7_width strap_pitch strap_pitch strap_offset strap_offset \
+    strap_width strap_width strap_gap strap_gap strap_clear strap_clear
+  set tracks {}
+  set pair_width [expr { 2 * $strap_width + $strap_gap }]
+  for { set x $m7_offset } { $x < $die_width - $m7_width } { set x [expr { $x + $m7_pitch }] } {
+    set relative [expr { $x - ($edge_channel + $strap_offset - $strap_width / 2.0) }]
+    set into [expr { $relative - floor($relative / $strap_pitch) * $strap_pitch }]
+    set reach [expr { $strap_clear + $m7_width / 2.0 }]
+    if { $into > $pair_width + $reach && $into < $strap_pitch - $reach } {
+      lappend tracks $x
+    }
   }
-  return [list $start [expr { $x - $pitch }]]
+  return $tracks
 }
 
-set center [expr { $die_width / 2.0 }]
-set m5_pitch 0.096
-set m7_pitch 0.064
+proc pin_y { edge } {
+  upvar die_height die_height pin_depth pin_depth
+  return [expr { $edge eq "north" ? $die_height - $pin_depth / 2.0 : $pin_depth / 2.0 }]
+}
 
-set north_pins [concat \
+# The bus on the free M7 tracks, with the clock on the one nearest the die's
+# centre
+proc place_bus_row { edge clock bus tracks } {
+  upvar die_width die_width die_height die_height m7_width m7_width pin_depth pin_depth \
+    pin_report pin_report
+  set centre 0
+  set best   $die_width
+  for { set i 0 } { $i < [llength $tracks] } { incr i } {
+    set distance [expr { abs([lindex $tracks $i] - $die_width / 2.0) }]
+    if { $distance < $best } {
+      set best   $distance
+      set centre $i
+    }
+  }
+  set half  [expr { [llength $bus] / 2 }]
+  set pins  [concat [lrange $bus 0 [expr { $half - 1 }]] [list $clock] [lrange $bus $half end]]
+  set first [expr { $centre - $half }]
+  set last  [expr { $first + [llength $pins] - 1 }]
+  if { $first < 0 || $last >= [llength $tracks] } {
+    utl::error FLW 92 "$edge bus: [llength $pins] pins do not fit on [llength $tracks] free M7 tracks"
+  }
+  foreach pin $pins x [lrange $tracks $first $last] {
+    place_pin -pin_name $pin -layer M7 -location [list $x [pin_y $edge]] \
+      -pin_size [list $m7_width $pin_depth] -placed_status
+  }
+  puts $pin_report [format "%-5s M7 %4d pins, bus and clock  x %.3f to %.3f um" \
+    $edge [llength $pins] [lindex $tracks $first] [lindex $tracks $last]]
+}
+
+# The ports on M3, two tracks apart, centred on the die
+proc place_port_row { edge ports } {
+  upvar die_width die_width die_height die_height m3_pitch m3_pitch m3_offset m3_offset \
+    m3_width m3_width pin_depth pin_depth pin_report pin_report
+  set pitch [expr { 2 * $m3_pitch }]
+  set start [expr { $die_width / 2.0 - ([llength $ports] - 1) * $pitch / 2.0 }]
+  set start [expr { $m3_offset + round(($start - $m3_offset) / $m3_pitch) * $m3_pitch }]
+  set x $start
+  foreach pin $ports {
+    place_pin -pin_name $pin -layer M3 -location [list $x [pin_y $edge]] \
+      -pin_size [list $m3_width $pin_depth] -placed_status
+    set x [expr { $x + $pitch }]
+  }
+  puts $pin_report [format "%-5s M3 %4d pins, ports          x %.3f to %.3f um" \
+    $edge [llength $ports] $start [expr { $x - $pitch }]]
+}
+
+set north_ports [concat \
   [bus_bits in_data 128] [bus_bits in_bytes 16] [bus_bits in_offset 24] \
   [bus_bits in_flow 12] in_first in_last in_valid in_ready \
   rst_n test_mode scan_en [bus_bits scan_in 20]]
-set north_pins [linsert $north_pins [expr { [llength $north_pins] / 2 }] clk]
 
-set south_pins [concat \
+set south_ports [concat \
   [bus_bits cand_data 64] cand_valid cand_ready \
   reg_req reg_write [bus_bits reg_addr 12] [bus_bits reg_wdata 32] \
   reg_ack [bus_bits reg_rdata 32] reg_rst_n [bus_bits scan_out 20]]
-set south_pins [linsert $south_pins [expr { [llength $south_pins] / 2 }] reg_clk]
 
+set free_tracks [free_m7_tracks]
 set pin_report [open $reports/pins.txt w]
-foreach { label pins layer edge pitch offset depth } [list \
-    pbuf_in    [bus_bits pbuf_in 544]  M7 north $m7_pitch 0.016 0.256 \
-    pbuf_out   [bus_bits pbuf_out 544] M7 south $m7_pitch 0.016 0.256 \
-    north_port $north_pins             M5 north $m5_pitch 0.012 0.192 \
-    south_port $south_pins             M5 south $m5_pitch 0.012 0.192] {
-  set span [place_pin_row $pins $layer $edge $pitch $center $offset $depth]
-  puts $pin_report [format "%-10s %-5s %-3s %4d pins  pitch %.3f um  x %.3f to %.3f um" \
-    $label $edge $layer [llength $pins] $pitch {*}$span]
-}
+place_bus_row  north clk     [bus_bits pbuf_in 544]  $free_tracks
+place_bus_row  south reg_clk [bus_bits pbuf_out 544] $free_tracks
+place_port_row north $north_ports
+place_port_row south $south_ports
 close $pin_report
 
 set unplaced {}
