@@ -238,7 +238,7 @@ that the 545 pins of each edge span 41.0 um (x 98.6 to 139.7 um) centred on the 
 south below where it enters north. The ports take every second M3 track (0.072 um) in the middle of the
 spine (north 207 pins over 14.8 um, south 166 over 11.9 um). Global routing gets no layer but M7 in the edge
 channel under the bus, and M3 only over the ports, so each bit runs on its own M7 track into the core and
-goes down to its flop there (run record "T12 to T17: Top Pin Rows and the Routed Top"). Pins on M5 or M3
+goes down to its flop there (run record "T12 to T18: Top Pin Rows and the Routed Top"). Pins on M5 or M3
 beside the bus let the router stack the vias of nine neighbouring bits in one gcell at the pin row, where
 detailed routing found no path.
 

@@ -10,7 +10,7 @@ LANE_LEF_DIR := $(PLATFORM_DIR)/lef
 
 YOSYS        ?= yosys
 OPENROAD     ?= openroad
-FLOW_THREADS ?= 5
+FLOW_THREADS ?= 8
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-views lane-timing \
         ci-lane-place check-floorplan check-floorplan-fault

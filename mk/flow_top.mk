@@ -4,7 +4,7 @@
 # =============================================================================
 
 TOP_PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-TOP_THREADS      ?= 3
+TOP_THREADS      ?= 6
 YOSYS            ?= yosys
 OPENROAD         ?= openroad
 
@@ -107,7 +107,7 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/4_place.odb flow/top/place_image.tcl
 # -----------------------------------------------------------------------------
 .PHONY: top-cts top-grt top-route top-eco top-final
 
-TOP_ROUTE_THREADS ?= 4
+TOP_ROUTE_THREADS ?= 6
 TOP_LANE_GDS      ?= $(LANE_BUILD)/6_final.gds
 
 # Signals route on M2 to M7 and the tree on M4 to M7, near the M5 wires that
@@ -115,7 +115,10 @@ TOP_LANE_GDS      ?= $(LANE_BUILD)/6_final.gds
 # little setup room at SS, so hold repair takes only the two smallest delay
 # cells, after three HB4xp67 took 400 ps of one input's 371 ps (run T07).
 # Its margin is 5 ps, since the ECO stage repairs hold again on extracted
-# parasitics.
+# parasitics. The ECO's incremental detailed route stopped with DRT-1231 on
+# scan flops' SI pins three times (run T17), with and without a free site
+# beside each new cell, so the top's ECO routes every signal net again on the
+# repaired placement, which ended with no violation (run T18).
 TOP_ROUTE_ENV = $(TOP_ENV) \
   THREADS=$(TOP_ROUTE_THREADS) \
   MIN_ROUTING_LAYER=M2 \
@@ -130,7 +133,9 @@ TOP_ROUTE_ENV = $(TOP_ENV) \
   ROUTE_ITERATIONS=20 \
   ECO_REPAIR=1 \
   ECO_SETUP_MARGIN_PS=2 \
-  ECO_HOLD_MARGIN_PS=3
+  ECO_HOLD_MARGIN_PS=3 \
+  ECO_PAD_SITES=1 \
+  ECO_REROUTE_ALL=1
 
 TOP_ROUTE_OPENROAD = $(TOP_ROUTE_ENV) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 
@@ -170,6 +175,15 @@ $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef: $(TOP
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_LANE_GDS) flow/common/gds.sh
 	$(TOP_ENV) FLOW_HOME=$(FLOW_HOME) MACRO_GDS=$(TOP_LANE_GDS) flow/common/gds.sh > $(TOP_BUILD)/logs/6_gds.log 2>&1
+
+# Picture of the routed top, which doc/images/top_route.png copies
+.PHONY: top-route-image
+top-route-image: $(TOP_BUILD)/route.png
+
+$(TOP_BUILD)/route.png: $(TOP_BUILD)/6_final.odb flow/top/route_image.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -gui \
+	  -log $(TOP_BUILD)/logs/6_route_image.log flow/top/route_image.tcl
 
 $(TOP_BUILD)/reports/6_final.txt: $(TOP_BUILD)/6_final.odb flow/top/final_report.tcl flow/top/clock_sinks.tcl \
                                   flow/common/final_report.tcl $(TOP_FLOW_SDC)

@@ -5,9 +5,11 @@ Pachanga-PME Runs
 Each run that decided something is listed below with the stage it reached and its figures. Slack is at SS
 with 5% OCV and 25 ps setup uncertainty. Runs before C01 are before the clock tree (ideal clocks and
 placement parasitics), and hold there is not a sign-off figure. From L01 on, hold is at FF, L01 and L03
-are at global routing parasitics, L05, L07 and L08 are extracted against the functional SDC, T01 is after the
-tree with placement parasitics, and T07 and T10 are at global routing parasitics. Overflow is in gcell edges, and DRC is the detailed router's count (L01 was
-stopped at 4,710 violations, and T11 stopped with pin access errors).
+are at global routing parasitics, L05, L07 to L09, T17 and T18 are extracted against the functional SDC, T01 is
+after the tree with placement parasitics, and T07, T10 and T16 are at global routing parasitics. Overflow is
+in gcell edges, and DRC is the detailed router's count (L01 was stopped at 4,710 violations, and T11 and T12
+stopped with pin access errors). T14 and T15 were judged by global routing probes and are described in
+their record only.
 
 =====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ========================
 Run    Level     Stage       WNS (ps)  TNS (ps)  Hold (ps)   Overflow    DRC    Area um2   Record
@@ -29,6 +31,12 @@ L08    pme_lane  GDS         +17.5     0         +6.0        0           11     
 T07    pme_top   global rte  -33.1     -117.6    +4.1        0           --     2,874      r09_top_tree_balance.rst
 T10    pme_top   global rte  +16.4     0         +5.0        0           --     2,773      r09_top_tree_balance.rst
 T11    pme_top   detail rte  n/r       n/r       n/r         0           stop   n/r        r09_top_tree_balance.rst
+L09    pme_lane  GDS         +17.5     0         +2.9        0           0      3,707      r10_top_pins.rst
+T12    pme_top   detail rte  n/r       n/r       n/r         0           stop   n/r        r10_top_pins.rst
+T13    pme_top   global rte  n/r       n/r       n/r         stopped     --     n/r        r10_top_pins.rst
+T16    pme_top   global rte  +40.7     0         +3.1        0           --     2,767      r10_top_pins.rst
+T17    pme_top   GDS         +27.1     0         -6.0        0           0      2,765      r10_top_pins.rst
+T18    pme_top   GDS         +22.9     0         +1.9        0           0      2,779      r10_top_pins.rst
 =====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ========================
 
 Area is the standard-cell area without macros, and n/r marks a figure that was not recorded.

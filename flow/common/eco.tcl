@@ -73,7 +73,22 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A level can give new and resized cells free sites on both sides: at the
+# top a cell placed against a scan flop left its SI pin without an access
+# point and stopped the detailed route with DRT-1231 (run T17)
+set pad_sites [expr { [info exists ::env(ECO_PAD_SITES)] ? $::env(ECO_PAD_SITES) : 0 }]
+set moved {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] isCoreAutoPlaceable] } {
+    lappend moved $inst
+    dpl::set_padding_inst $inst $pad_sites $pad_sites
+  }
+}
+utl::info FLW 96 "[llength $moved] new or resized cells legalized with $pad_sites free sites on both sides"
 detailed_placement -max_displacement {20 20}
+foreach inst $moved {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -112,6 +127,16 @@ foreach {match names} [regexp -all -inline -line {^violation type: .*\n\s*srcs: 
   }
 }
 utl::info FLW 91 "$violating nets in route violations rerouted"
+
+# A level can route every signal net again on the repaired placement, for
+# when the incremental route stops on pin access (DRT-1231, run T17)
+if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -8,46 +8,52 @@ a spine with the ingress, dispatch, candidate queue, register port and the two-s
 mirrored copies of the hardened partition `pme_lane`, each scanning four byte offsets a cycle with its own
 four table macros and a two-way offset join.
 
-<img src="doc/images/top_place.png" alt="Placed top level: four lanes around the spine" width="260">
+<img src="doc/images/top_route.png" alt="Routed top level: four lanes around the spine" width="300">
 
-*Placed top level (run T01): the four lanes, the spine with the passing-bus stages fenced at both ends,
-and the candidate queue near the south edge.*
+*Routed top level (run T17), written by `make top-route-image` from the final database: the four lane
+outlines under the top's M7 straps, and the spine's routing on M2 to M7 with the passing-bus fences at
+both ends.*
 
 ## Status
 
 The RTL is frozen (doc/plan.rst, section 9): lane outline 104.004 x 177.390 um, die outline
-238.248 x 361.260 um, 86,069.5 um2. The lane is routed and streamed to GDS with its views written from the
-routed database one corner a session (run L08), and its whole sign-off run passed 25 checks and is
-open on routing, which finds the detailed router's last violations. The top has a balanced clock tree and a
-global routing without overflow (run T10); its detailed routing stopped on pin access at the passing-bus
-pin rows (run T11), so the top has no routed database, GDS, flat timing or layout sign-off yet. The
-design is **not signed off**. Every miss and every check that has not run on a routed database stands
-in `signoff/pending`.
+238.248 x 361.260 um, 86,069.5 um2. Both levels are routed and streamed to GDS. The lane (run L09) is
+**signed off at its level**: its whole sign-off run ended SIGNOFF PASS (27 checks). The top (run T18) is
+routed with no detailed-routing violation on the routed lane's views, and meets setup and hold at
+sign-off; its whole sign-off run is open on slew (32 signal pins at SS, 10 clock pins at TT), port buffers,
+static IR drop (4.39% against 2%) and the scan test of the final netlist's gate simulation, and its DRC deck and mutant runs were still running when this README was written (T17's DRC deck passed).
+Flat timing of both levels meets setup (+0.7 ps at SS), hold (+2.0 ps at FF), skew (83.0 ps) and insertion
+(509.4 ps), and misses the lanes' latency tolerance (up to 9.2 ps against 5 ps) and the lane port budgets
+in every placement. The design is **not signed off**; every miss stands in `signoff/pending` with its
+figure.
 
-The lane figures come from run L08 and its whole sign-off run, the top's from run T10, both on the flow
-scripts of the commit that holds this README, and the function figures from run F01 on the RTL and
-testbench of commit 155f299, which have not changed since.
+The figures come from runs L09 and T18 and their sign-off runs, on the flow scripts of the commit that
+holds this README, except the function figures, which come from run F01 on the RTL and testbench of commit
+155f299, which have not changed since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +17.5 ps setup at SS, extracted (sign-off timing, passed) | L08 |
-| Hold, lane | no violation at SS and FF | +6.0 ps worst at FF, extracted (sign-off timing, passed) | L08 |
-| Core clock and hold, top | as above | +16.4 ps setup at SS, +7.3 ps hold at SS and +5.0 ps at FF, global routing parasitics | T10 |
+| Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +17.5 ps setup at SS, extracted (sign-off slack, passed) | L09 |
+| Hold, lane | no violation at SS and FF | +2.8 ps worst at FF, extracted (sign-off slack, passed) | L09 |
+| Core clock, top | as above | +22.9 ps setup at SS, extracted (sign-off slack, passed); flat +0.7 ps | T18 |
+| Hold, top | no violation at SS and FF | +1.9 ps at FF (sign-off slack, passed); flat +2.0 ps | T18 |
 | Throughput | at least 144 Gb/s | 144.14 Gb/s | F01 |
 | Candidate latency without contention | at most 21 cycles | 18 cycles | F01 |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | F01 |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 85% | F01 |
-| Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,208 after synthesis, 24,331 routed, 4 offsets | L08 |
-| Hold buffers | under 10% of cell area | lane 7.52% routed, top 6.82% at global routing | L08, T10 |
-| SLVT share | at most 25% of cells | lane 13.49%, top 9.51% | L08, T01 |
-| Lane utilization | 54% | 54.80% routed | L08 |
-| Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them | T01 |
-| Scan chains | at most 1,300 flops, no mixed clocks | lane 1,148 to 1,149, spine 1,277 to 1,279 and 85 | L05, T01 |
-| Scan shift | a pattern through every chain | 20 of 20 chains pass, routed lane netlist inside the top's tree-stage netlist (`make scan-shift`) | L05, T01 |
-| Skew and insertion | 100 ps and 600 ps over both levels | 79 ps over 420 to 498 ps after the tree, 91 ps on global routing parasitics, both estimated from the lane's routed view; flat timing not run | T10 |
-| Lane DRC and LVS | no class of error beyond a stock block's | DRC deck and LVS passed; routing check finds the router's last violations | L08 |
-| Static IR drop | 1% lane, 2% top | not run on a routed database | |
-| Sign-off | SIGNOFF PASS flat and per partition | lane: whole run, 25 checks passed, open on routing, and `record` failed since the run was not recorded; top not routed | L08 |
+| Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,202 after synthesis, 24,330 routed, 4 offsets | L09 |
+| Hold buffers | under 10% of cell area | lane 7.51%, top 6.71%, routed (`make check-targets`) | L09, T18 |
+| SLVT share | at most 25% of cells | lane 13.49%, top 9.66%, routed | L09, T18 |
+| Lane utilization | 54% | 54.80% routed | L09 |
+| Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them, routed | T18 |
+| Scan chains | at most 1,300 flops, no mixed clocks | lane 1,148 to 1,149, spine 1,277 to 1,279 and 85 | L09, T18 |
+| Scan shift | a pattern through every chain | 20 of 20 chains pass on the final netlists of T17 (`make scan-shift`); T18 not yet run | L09, T18 |
+| Skew and insertion | 100 ps and 600 ps over both levels | flat, extracted: 83.0 ps and 509.4 ps at SS, 67.9 ps and 319.6 ps at FF (`make flat-timing`) | T18 |
+| Lane latency and port budgets in every placement | latency within 5 ps of the lane alone, ports within 444 ps | latency off by 4.2 to 6.2 ps at SS and 8.3 to 9.2 ps at FF; input paths up to 490.1 ps, output paths up to 466.8 ps, minima down to -16.3 ps (flat timing, failed) | T18 |
+| Slew | 320 ps signal, 60 ps clock | lane passed; top 32 signal pins over at SS (worst 378.6 ps) and 10 clock pins at TT (86.9 ps) | L09, T18 |
+| DRC and LVS | no class of error beyond a stock block's | lane: DRC deck, LVS and routing passed; top: LVS and routing passed, DRC deck passed on T17 and not yet judged on T18 | L09, T18 |
+| Static IR drop | 1% lane, 2% top | lane passed; top 4.39% VDD, 4.31% VSS (failed) | L09, T18 |
+| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS; top open: electrical, clocks, IR, gate simulation, with DRC and mutants not yet judged on T18 | L09, T18 |
 
 ## Tools
 
