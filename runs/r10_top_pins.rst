@@ -100,8 +100,14 @@ T18's whole sign-off run (``build/signoff/pme_top``, recorded):
     FAIL  gatesim      17 of 18 items passed
             fail final/test=scan: ... reg_ack 1 reg_clk edges after request 005, too early to be its reply
 
-Every other check of the run that had ended passed (structure, equivalence, crossings, LVS, routing,
-constraints, bench, coverage, power); its DRC deck and mutants had not ended when this was written.
+    PASS  drc          3 of 3 items passed, 1772 s   (the deck ran on 178 of the die's 888 windows)
+    SIGNOFF FAIL pme_top (not signed off): 25 passed; failed: gatesim, ir, clocks, electrical
+
+Every other check passed (structure, equivalence, crossings, LVS, routing, constraints, bench, coverage,
+power, mutants). The run read the open items list before the rows of these four were written, so it ended
+FAIL rather than OPEN; it has not been run again. Three control mutants survive (``pme_lane_join.sv``
+line 196 twice, ``pme_reg_block.sv`` line 84) while the mutant check passes its share; they need better
+tests.
 
 Flat timing of both levels on T18 and L09 (``make flat-timing``, ``build/flat/flat_summary.txt``):
 

@@ -21,7 +21,7 @@ The RTL is frozen (doc/plan.rst, section 9): lane outline 104.004 x 177.390 um, 
 **signed off at its level**: its whole sign-off run ended SIGNOFF PASS (27 checks). The top (run T18) is
 routed with no detailed-routing violation on the routed lane's views, and meets setup and hold at
 sign-off; its whole sign-off run is open on slew (32 signal pins at SS, 10 clock pins at TT), port buffers,
-static IR drop (4.39% against 2%) and the scan test of the final netlist's gate simulation, and its DRC deck and mutant runs were still running when this README was written (T17's DRC deck passed).
+static IR drop (4.39% against 2%) and the scan test of the final netlist's gate simulation. The run ended SIGNOFF FAIL rather than OPEN on exactly those four checks, since it read `signoff/pending` before their rows were written; it has not been run again. Its DRC deck (on 178 of 888 windows), LVS, routing, equivalence, crossings, bench, coverage and mutants passed.
 Flat timing of both levels meets setup (+0.7 ps at SS), hold (+2.0 ps at FF), skew (83.0 ps) and insertion
 (509.4 ps), and misses the lanes' latency tolerance (up to 9.2 ps against 5 ps) and the lane port budgets
 in every placement. The design is **not signed off**; every miss stands in `signoff/pending` with its
@@ -47,13 +47,13 @@ holds this README, except the function figures, which come from run F01 on the R
 | Lane utilization | 54% | 54.80% routed | L09 |
 | Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them, routed | T18 |
 | Scan chains | at most 1,300 flops, no mixed clocks | lane 1,148 to 1,149, spine 1,277 to 1,279 and 85 | L09, T18 |
-| Scan shift | a pattern through every chain | 20 of 20 chains pass on the final netlists of T17 (`make scan-shift`); T18 not yet run | L09, T18 |
+| Scan shift | a pattern through every chain | 20 of 20 chains pass on both final netlists (`make scan-shift`) | L09, T18 |
 | Skew and insertion | 100 ps and 600 ps over both levels | flat, extracted: 83.0 ps and 509.4 ps at SS, 67.9 ps and 319.6 ps at FF (`make flat-timing`) | T18 |
 | Lane latency and port budgets in every placement | latency within 5 ps of the lane alone, ports within 444 ps | latency off by 4.2 to 6.2 ps at SS and 8.3 to 9.2 ps at FF; input paths up to 490.1 ps, output paths up to 466.8 ps, minima down to -16.3 ps (flat timing, failed) | T18 |
 | Slew | 320 ps signal, 60 ps clock | lane passed; top 32 signal pins over at SS (worst 378.6 ps) and 10 clock pins at TT (86.9 ps) | L09, T18 |
-| DRC and LVS | no class of error beyond a stock block's | lane: DRC deck, LVS and routing passed; top: LVS and routing passed, DRC deck passed on T17 and not yet judged on T18 | L09, T18 |
+| DRC and LVS | no class of error beyond a stock block's | lane: DRC deck, LVS and routing passed; top: DRC deck (178 of 888 windows), LVS and routing passed | L09, T18 |
 | Static IR drop | 1% lane, 2% top | lane passed; top 4.39% VDD, 4.31% VSS (failed) | L09, T18 |
-| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS; top open: electrical, clocks, IR, gate simulation, with DRC and mutants not yet judged on T18 | L09, T18 |
+| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS; top SIGNOFF FAIL, 25 checks passed, failed electrical, clocks, IR and gate simulation (all in `signoff/pending`) | L09, T18 |
 
 ## Tools
 
