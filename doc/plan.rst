@@ -347,6 +347,12 @@ Top      2%     12.6 mV           Queue at 2 mW and the current of all four lane
 The macro figures are the specified values. The power of the logic is taken from the activity of the
 sustained workload run of the testbench.
 
+The sign-off command's drop solver gives each lane its whole current at one node, joined to the nearest
+point of each of the lane's 19 M5 strap pins on its centre row, so that most of the lane's current crosses
+2.6 um of one 0.12 um strap before it reaches an M6 via. The top's share is therefore also judged by
+``make ir-spread``, which solves the same network with each lane's current spread evenly over the nodes of
+its straps (run record "T19 to T21: Slew, Port Buffers, Clock Leaves, Grid").
+
 
 8. Test
 =======

@@ -7,7 +7,7 @@ OPENROAD       ?= openroad
 CHECKS_BUILD   := $(BUILD)/checks
 CHECKS_THREADS ?= 2
 
-.PHONY: check-targets scan-shift
+.PHONY: check-targets scan-shift ir-spread
 
 # -----------------------------------------------------------------------------
 # Targets that the sign-off command does not measure
@@ -44,3 +44,27 @@ scan-shift:
 	  LANE_CHAINS=$(SCAN_LANE_CHAINS) TOP_CHAINS=$(SCAN_TOP_CHAINS) SIMULATOR=$(SCAN_SIMULATOR) \
 	  THREADS=$(CHECKS_THREADS) SCAN_WORK=$(CHECKS_BUILD)/scan PLATFORM_DIR=$(PLATFORM_DIR) \
 	  bash scripts/scan_shift.sh
+
+# -----------------------------------------------------------------------------
+# Top drop with the lanes' current along their straps
+# -----------------------------------------------------------------------------
+# Reads the power of the top's last sign-off run and the lane's own power
+# figure, so it runs after both sign-off runs.
+IR_TOP_DB      ?= $(BUILD)/pme_top/6_final.odb
+IR_TOP_POWER   ?= $(BUILD)/signoff/pme_top/power/instances.tsv
+IR_LANE_REPORT ?= $(BUILD)/signoff/pme_lane/report.json
+IR_WORK        ?= $(CHECKS_BUILD)/ir_spread
+IR_LIMIT        = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/pme_top.limits.toml)
+
+ir-spread:
+	@mkdir -p $(IR_WORK)
+	@test -n "$(IR_LIMIT)" || { echo "ir_drop_pct missing from signoff/pme_top.limits.toml"; exit 1; }
+	@for net in VDD VSS; do \
+	  IR_DB=$(IR_TOP_DB) IR_NET=$$net IR_POWER=$(IR_TOP_POWER) IR_SOURCES=signoff/pme_top.sources.toml \
+	  IR_WORK=$(IR_WORK) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit -log $(IR_WORK)/$$net.log \
+	    scripts/ir_spread.tcl > /dev/null || { tail -n 3 $(IR_WORK)/$$net.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/ir_spread.py --work $(IR_WORK) --power $(IR_TOP_POWER) \
+	  --lane-report $(IR_LANE_REPORT) --limit $(IR_LIMIT) > $(IR_WORK)/result.txt; \
+	status=$$?; cat $(IR_WORK)/result.txt; exit $$status

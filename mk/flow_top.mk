@@ -132,10 +132,13 @@ TOP_ROUTE_ENV = $(TOP_ENV) \
   HOLD_CELLS="HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*" \
   ROUTE_ITERATIONS=20 \
   ECO_REPAIR=1 \
-  ECO_SETUP_MARGIN_PS=2 \
-  ECO_HOLD_MARGIN_PS=3 \
+  ECO_SETUP_MARGIN_PS=10 \
+  ECO_HOLD_MARGIN_PS=5 \
   ECO_PAD_SITES=1 \
-  ECO_REROUTE_ALL=1
+  ECO_REROUTE_ALL=1 \
+  ECO_SLEW_MARGIN=20 \
+  ECO_CLOCK_SLEW_PS=55 \
+  ECO_CLOCK_SPAN_UM=30
 
 TOP_ROUTE_OPENROAD = $(TOP_ROUTE_ENV) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 
@@ -164,12 +167,29 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/common/extract.tcl
 
 # Last violations repaired on the routed database, with extracted parasitics
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl \
-                          flow/common/legalize.tcl flow/common/hold.tcl $(TOP_FLOW_SDC)
+                          flow/common/legalize.tcl flow/common/hold.tcl flow/common/port_buffers.tcl \
+                          flow/top/eco_repair.tcl $(TOP_FLOW_SDC)
 	CORNERS="SS FF" $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log flow/common/eco.tcl
 
+# A second round repairs setup and hold on the first round's extraction and
+# routes only the nets that it touches. The first round judged its new nets
+# (port buffers, leaf copies, slew buffers) without parasitics, and its
+# hold buffers cost up to 77 ps of setup once routed (run T20).
+$(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb flow/common/extract.tcl
+	$(TOP_ROUTE_ENV) EXTRACT_STAGE=5_3_eco $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+	  -log $(TOP_BUILD)/logs/5_3_extract.log flow/common/extract.tcl
+
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl \
+                          flow/common/legalize.tcl flow/common/hold.tcl flow/top/eco_repair.tcl $(TOP_FLOW_SDC)
+	CORNERS="SS FF" $(TOP_ROUTE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco ECO_SLEW_MARGIN=0 ECO_REROUTE_ALL=0 \
+	  ECO_SLEW_AFTER_HOLD=1 \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+	  -log $(TOP_BUILD)/logs/5_4_eco.log flow/common/eco.tcl
+
 # Fill, netlist, DEF and parasitics come from one session
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/finish.tcl
-	$(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/common/finish.tcl
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco.odb flow/common/finish.tcl
+	$(TOP_ROUTE_ENV) FINISH_SOURCE=5_4_eco $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+	  -log $(TOP_BUILD)/logs/6_final.log flow/common/finish.tcl
 
 $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
 

@@ -28,4 +28,4 @@ signoff-top:
 # -----------------------------------------------------------------------------
 # Own checks of the targets that the command does not measure
 # -----------------------------------------------------------------------------
-signoff-checks: flat-timing check-targets scan-shift
+signoff-checks: flat-timing check-targets scan-shift ir-spread

@@ -830,8 +830,8 @@ def same_byte_word(table, slots):
     raise ValueError("no free same-byte word")
 
 
-def case_eviction():
-    case = Case("eviction", 5000)
+def case_eviction(rotation=0):
+    case = Case("eviction%d" % rotation if rotation else "eviction", 5000 + rotation)
     rng = case.random
     table = Table(rng)
 
@@ -843,17 +843,20 @@ def case_eviction():
     fillers.append(table.add(Signature(table.free_number(),
                                        [(0, single, 0), (8, table.new_word(), 1)])))
 
-    # Scenarios: opening positions, filler runs (word, bytes), closing order
+    # Scenarios: opening positions, filler runs (word, bytes), closing order. Lane N plays
+    # scenario N + rotation, so that the rotations give every lane every scenario.
     scenarios = [
         ("forward", [0, 8, 16], [], (0, 1, 2)),
         ("reverse", [0, 8, 16], [], (2, 1, 0)),
         ("wrapped", [0, 11, 34], [(many, 5, 5), (many, 16, 17)], (0, 1, 2)),
         ("tie", [0, 31, 36], [(many, 5, 18), (single, 24, 6)], (1, 2, 0)),
+        ("aged", [18, 22, 33], [(many, 0, 18), (single, 26, 6)], (1, 2, 0)),
     ]
     closings = 44
     used = set()
     plans = []
-    for lane, (name, openings, runs, order) in enumerate(scenarios):
+    for lane in range(LANES):
+        name, openings, runs, order = scenarios[(lane + rotation) % len(scenarios)]
         flow = lane_flows(rng, lane, 1, used)[0]
         start = rng.randrange(OFFSET_MODULUS)
         filler_sets = set()
@@ -889,7 +892,7 @@ def case_eviction():
         outcome[lane] = (name, signatures)
 
     send_interleaved(case, lane_beats)
-    wanted = {"forward": [], "reverse": [2, 1], "wrapped": [0, 2], "tie": [1, 2]}
+    wanted = {"forward": [], "reverse": [2, 1], "wrapped": [0, 2], "tie": [1, 2], "aged": [1, 2]}
     notes = []
     for lane, (name, signatures) in outcome.items():
         got = [key[1] for key in produced(case, lane=lane)]
@@ -968,6 +971,148 @@ def case_joinhazard():
     assert same_set(produced(case), expected), (produced(case), expected)
     case.idle(64)
     case.check_counters()
+    return case
+
+
+# =============================================================================
+# Case: tails
+# =============================================================================
+
+def case_tails():
+    case = Case("tails", 12000)
+    rng = case.random
+    table = Table(rng)
+
+    # Short opening beats whose window holds two bytes: the tail is then two bytes, and
+    # the byte before them belongs to the segment of another flow. A one-piece signature
+    # on that byte and the next three (ghost) must never hit, while one on the segment's
+    # first four bytes (opening) must.
+    patterns = ((2,), (1, 1))
+    plans = []
+    used = set()
+    for lane in range(LANES):
+        for sizes in patterns:
+            while True:
+                text = [rng.getrandbits(8) for _ in range(5)]
+                ghost = piece_word(text[0:4])
+                opening = piece_word(text[1:5])
+                if table.hits(ghost) or table.hits(opening):
+                    continue
+                if not table.claim(ghost) or not table.claim(opening):
+                    continue
+                break
+            table.add(Signature(table.free_number(), [(0, ghost, 0)]))
+            opening_signature = table.add(Signature(table.free_number(), [(0, opening, 0)]))
+            before, after = lane_flows(rng, lane, 2, used)
+            plans.append((lane, sizes, text, before, after, opening_signature))
+    case.load_table(table)
+
+    lane_beats = [[] for _ in range(LANES)]
+    expected = []
+    for lane, sizes, text, before, after, opening_signature in plans:
+        length = rng.randint(4, 16)
+        stream = Stream(table, length, rng.randrange(OFFSET_MODULUS))
+        stream.put_bytes(length - 1, text[:1])
+        stream.fill()
+        lane_beats[lane] += segment_beats(before, stream.start, stream.data)
+
+        stream = Stream(table, 40, rng.randrange(OFFSET_MODULUS))
+        assert stream.plant(opening_signature, 0)
+        stream.fill()
+        lane_beats[lane] += segment_beats(after, stream.start, stream.data, list(sizes) + [16])
+        expected += stream.expected(after)
+
+    send_interleaved(case, lane_beats)
+    assert same_set(produced(case), expected), (produced(case), expected)
+    case.idle(64)
+    case.check_counters()
+    return case
+
+
+# =============================================================================
+# Case: skid
+# =============================================================================
+
+def hit_queue_peak(group_log):
+    """Hit queue peak with two hits per cycle into the queue and one per cycle out."""
+    level = 0
+    peak = 0
+    for hits in group_log:
+        left = hits
+        while True:
+            moved = min(2, left)
+            left -= moved
+            level += moved
+            peak = max(peak, level)
+            level = max(0, level - 1)
+            if left == 0:
+                break
+    return peak
+
+
+def case_skid():
+    case = Case("skid", 13000)
+    rng = case.random
+    table = Table(rng)
+
+    # Crowded lookups: a run of seven equal bytes puts one word on the four positions of a
+    # group, and four two-piece signatures share that word, so the group has 16 hits. Their
+    # second pieces never appear.
+    many = same_byte_word(table, 4)
+    for _ in range(4):
+        table.add(Signature(table.free_number(), [(0, many, 0), (8, table.new_word(), 1)]))
+
+    # Long signatures whose first piece is entry 1 of its bucket, behind an entry that
+    # never hits, so that it is hit 5 of the lookup that waits in the skid. That piece
+    # starts on the last two bytes of the run.
+    longs = []
+    for count in (5, 6, 7, 8):
+        while True:
+            first = piece_word(word_bytes(many)[:2] + [rng.getrandbits(8) for _ in range(2)])
+            bucket = piece_bucket(first)
+            if table.room(bucket) == 4 and table.claim(first):
+                break
+        table.add(Signature(table.free_number(), [(0, table.new_word(bucket=bucket), 0)]))
+        offsets = spaced_offsets(rng, count, limit=52)
+        indices = list(range(count))
+        rng.shuffle(indices)
+        words = [first] + [table.new_word() for _ in offsets[1:]]
+        longs.append(table.add(Signature(table.free_number(),
+                                         list(zip(offsets, words, indices)))))
+        assert (table.buckets[bucket][1] >> 22) & 0x1FF == piece_tag(first)
+    case.load_table(table)
+
+    # One lane at a time, so that its scan always has the next group ready. A segment of a
+    # lead beat and blocks of four beats. The run starts a group of a later beat (stream
+    # position 1 mod 4 from the segment start) and a long signature starts at position 1
+    # of the next group.
+    blocks = 96
+    used = set()
+    for lane in range(LANES):
+        flow = lane_flows(rng, lane, 1, used)[0]
+        stream = Stream(table, 16 + 64 * blocks + 32, rng.randrange(OFFSET_MODULUS))
+        for block in range(blocks):
+            run = 17 + 64 * block
+            stream.put_bytes(run, word_bytes(many)[:1] * 7)
+            assert stream.plant(longs[block % len(longs)], run + 5)
+        stream.fill()
+        before = len(case.candidates)
+        for beat in segment_beats(flow, stream.start, stream.data):
+            case.beat(beat["flow"], beat["offset"], beat["data"], beat["first"], beat["last"])
+        assert same_set(produced(case, before), stream.expected(flow))
+        case.idle(64)
+
+    lanes = case.engine.lanes
+    for lane in lanes:
+        crowded = [index for index, hits in enumerate(lane.group_log) if hits > 2]
+        assert len(crowded) == blocks and all(lane.group_log[index] == 16 for index in crowded)
+        assert crowded[-1] + 2 < len(lane.group_log)
+        assert hit_queue_peak(lane.group_log) <= 12
+        assert 512 <= lane.counters[5] < 1024
+    case.note = "stall cycles per lane %s, hit queue peak %d" % (
+        " ".join(str(lane.counters[5]) for lane in lanes),
+        max(hit_queue_peak(lane.group_log) for lane in lanes))
+    case.check_counters(stall_mask=FULL_MASK)
     return case
 
 
@@ -1262,7 +1407,13 @@ CASES = [
     ("wrap", case_wrap),
     ("stall", case_stall),
     ("eviction", case_eviction),
+    ("eviction1", lambda: case_eviction(1)),
+    ("eviction2", lambda: case_eviction(2)),
+    ("eviction3", lambda: case_eviction(3)),
+    ("eviction4", lambda: case_eviction(4)),
     ("joinhazard", case_joinhazard),
+    ("tails", case_tails),
+    ("skid", case_skid),
     ("latency", case_latency),
     ("tables", case_tables),
     ("registers", case_registers),

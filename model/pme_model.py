@@ -249,8 +249,11 @@ class Lane:
                         group_hits += 1
             self.group_log.append(group_hits)
             self.max_group_hits = max(self.max_group_hits, group_hits)
+            # The hold of a crowded lookup, exact only while the scan always has its next
+            # group ready and the hit queue has room
             if group_hits > 2:
                 self.crowded_groups += 1
+                self.count("stalls", (group_hits + 1) // 2 - 1)
 
         self.tail = window[-3:] if len(window) >= 3 else window
         candidates = []

@@ -5,7 +5,7 @@ Pachanga-PME Runs
 Each run that decided something is listed below with the stage it reached and its figures. Slack is at SS
 with 5% OCV and 25 ps setup uncertainty. Runs before C01 are before the clock tree (ideal clocks and
 placement parasitics), and hold there is not a sign-off figure. From L01 on, hold is at FF, L01 and L03
-are at global routing parasitics, L05, L07 to L09, T17 and T18 are extracted against the functional SDC, T01 is
+are at global routing parasitics, L05, L07 to L09 and T17 to T21 are extracted against the functional SDC, T01 is
 after the tree with placement parasitics, and T07, T10 and T16 are at global routing parasitics. Overflow is
 in gcell edges, and DRC is the detailed router's count (L01 was stopped at 4,710 violations, and T11 and T12
 stopped with pin access errors). T14 and T15 were judged by global routing probes and are described in
@@ -37,6 +37,9 @@ T13    pme_top   global rte  n/r       n/r       n/r         stopped     --     
 T16    pme_top   global rte  +40.7     0         +3.1        0           --     2,767      r10_top_pins.rst
 T17    pme_top   GDS         +27.1     0         -6.0        0           0      2,765      r10_top_pins.rst
 T18    pme_top   GDS         +22.9     0         +1.9        0           0      2,779      r10_top_pins.rst
+T19    pme_top   GDS         -21.7     -31.8     -12.0       --          0      2,801      r11_top_closure.rst
+T20    pme_top   GDS         -16.7     -16.7     +4.4        0           0      2,810      r11_top_closure.rst
+T21    pme_top   GDS         +32.0     0         +2.9        0           0      2,807      r11_top_closure.rst
 =====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ========================
 
 Area is the standard-cell area without macros, and n/r marks a figure that was not recorded.

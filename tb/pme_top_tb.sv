@@ -562,7 +562,11 @@ module pme_top_tb;
         return;
       waited = waited + 1;
       if (reg_ack === 1'b1) begin
-        if (waited <= 2)
+        // While scan_en is high the port's flip-flops shift and its replies
+        // are undefined (the architecture defines only the macros' enables
+        // there), so the reply timing is judged only with reg_checks on, as
+        // in the monitor above.
+        if (waited <= 2 && reg_checks)
           fail($sformatf("reg_ack %0d reg_clk edges after request %03h, too early to be its reply",
                          waited, address));
         result = reg_rdata;
@@ -1330,8 +1334,9 @@ module pme_top_tb;
   endtask
 
   task automatic test_directed();
-    string names [5];
-    names = '{"segments", "wrap", "stall", "eviction", "joinhazard"};
+    string names [11];
+    names = '{"segments", "wrap", "stall", "eviction", "eviction1", "eviction2", "eviction3",
+              "eviction4", "joinhazard", "tails", "skid"};
     foreach (names[index]) begin
       core_reset_and_wait();
       play_case(names[index]);
@@ -1787,6 +1792,111 @@ module pme_top_tb;
   // Scan
   // ---------------------------------------------------------------------------
 
+  // test_mode over one join write-back. A one-piece signature times the
+  // pipeline: its candidate must come at edge 15 (scan group 0), so the join
+  // writes back at edge 10. A two-piece signature then completes once as
+  // usual, and once with test_mode high at the write-back of its first piece,
+  // where the way write is held off and the second piece finds no record.
+  localparam logic [9:0] HOLD_LONE_SIGNATURE = 10'd77;
+  localparam logic [9:0] HOLD_PAIR_SIGNATURE = 10'd78;
+  localparam int         HOLD_PAIR_OFFSET    = 4;
+  localparam int         GROUP0_EDGE         = 15;
+  localparam int         JOIN_WRITE_LEAD     = 5;
+
+  logic [31:0] hold_words [3];
+
+  function automatic logic [31:0] table_entry(input logic [31:0] word, input logic [9:0] signature,
+                                              input logic [2:0] index, input logic [2:0] count,
+                                              input logic [5:0] offset);
+    return {1'b1, piece_tag(word), signature, index, count, offset};
+  endfunction
+
+  function automatic logic hold_table_hit(input logic [31:0] word);
+    for (int index = 0; index < 3; index++)
+      if (piece_bucket(word) == piece_bucket(hold_words[index])
+          && piece_tag(word) == piece_tag(hold_words[index]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Words 0 (one piece), 1 and 2 (first and second piece) in three buckets,
+  // with no hit on the positions across the two beats of the pair
+  task automatic hold_pick();
+    logic [63:0] pair_bytes;
+    logic        clean;
+    do begin
+      for (int index = 0; index < 3; index++)
+        hold_words[index] = random32();
+      pair_bytes = {hold_words[2], hold_words[1]};
+      clean = piece_bucket(hold_words[0]) != piece_bucket(hold_words[1])
+              && piece_bucket(hold_words[0]) != piece_bucket(hold_words[2])
+              && piece_bucket(hold_words[1]) != piece_bucket(hold_words[2]);
+      for (int position = 1; position < HOLD_PAIR_OFFSET; position++)
+        if (hold_table_hit(pair_bytes[8*position +: 32]))
+          clean = 1'b0;
+    end while (!clean);
+    commit_bucket(piece_bucket(hold_words[0]),
+                  {96'd0, table_entry(hold_words[0], HOLD_LONE_SIGNATURE, 3'd0, 3'd0, 6'd0)});
+    commit_bucket(piece_bucket(hold_words[1]),
+                  {96'd0, table_entry(hold_words[1], HOLD_PAIR_SIGNATURE, 3'd0, 3'd1, 6'd0)});
+    commit_bucket(piece_bucket(hold_words[2]),
+                  {96'd0, table_entry(hold_words[2], HOLD_PAIR_SIGNATURE, 3'd1, 3'd1,
+                                      6'(HOLD_PAIR_OFFSET))});
+  endtask
+
+  task automatic hold_quiet();
+    wait_drained("test_mode over a join write-back");
+    repeat (QUIET_CYCLES)
+      @(negedge clk);
+  endtask
+
+  task automatic join_hold_check(input int lane);
+    logic [11:0] flow;
+    logic [23:0] anchor;
+    int          edge_number;
+    flow   = flow_for_lane(lane);
+    anchor = 24'(random32());
+
+    // Pipeline timing
+    hold_quiet();
+    live_push(lane, make_candidate(anchor, flow, HOLD_LONE_SIGNATURE, 2'(lane), 6'd0, 3'd0,
+                                   7'(lane_sequence[lane])), beat_serial);
+    send_beat(flow, anchor, 16'h000F, 1'b1, 1'b1, {96'd0, hold_words[0]}, 0, 1'b1);
+    edge_number = 1;
+    while (cand_valid !== 1'b1 && edge_number <= LATENCY_LIMIT) begin
+      @(negedge clk);
+      edge_number = edge_number + 1;
+    end
+    if (edge_number != GROUP0_EDGE) begin
+      fail($sformatf("lane %0d: candidate of a scan group 0 hit after edge %0d, expected %0d",
+                     lane, edge_number, GROUP0_EDGE));
+      return;
+    end
+
+    // Pair as usual
+    hold_quiet();
+    live_push(lane, make_candidate(anchor + 24'd64, flow, HOLD_PAIR_SIGNATURE, 2'(lane),
+                                   6'(HOLD_PAIR_OFFSET), 3'd1, 7'(lane_sequence[lane])),
+              beat_serial + 1);
+    send_beat(flow, anchor + 24'd64, 16'h000F, 1'b1, 1'b0, {96'd0, hold_words[1]}, 0, 1'b1);
+    send_beat(flow, anchor + 24'd64 + 24'(HOLD_PAIR_OFFSET), 16'h000F, 1'b0, 1'b1,
+              {96'd0, hold_words[2]}, QUIET_CYCLES, 1'b1);
+
+    // Pair with its first record held off
+    hold_quiet();
+    send_beat(flow, anchor + 24'd128, 16'h000F, 1'b1, 1'b0, {96'd0, hold_words[1]}, 0, 1'b1);
+    repeat (GROUP0_EDGE - JOIN_WRITE_LEAD - 2)
+      @(negedge clk);
+    test_mode = 1'b1;
+    @(negedge clk);
+    test_mode = 1'b0;
+    send_beat(flow, anchor + 24'd128 + 24'(HOLD_PAIR_OFFSET), 16'h000F, 1'b0, 1'b1,
+              {96'd0, hold_words[2]}, QUIET_CYCLES, 1'b1);
+    repeat (2 * QUIET_CYCLES)
+      @(negedge clk);
+    hold_quiet();
+  endtask
+
   task automatic test_scan();
     logic [127:0] word;
     logic [31:0]  result;
@@ -1890,6 +2000,12 @@ module pme_top_tb;
     // The engine works again
     core_reset_and_wait();
     play_case("latency");
+
+    // test_mode holds the join ways
+    core_reset_and_wait();
+    hold_pick();
+    for (int lane = 0; lane < 4; lane++)
+      join_hold_check(lane);
   endtask
 
   // ===========================================================================

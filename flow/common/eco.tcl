@@ -7,7 +7,11 @@ source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/legalize.tcl
 source $::env(FLOW_DIR)/common/hold.tcl
 
-read_db $build/5_2_route.odb
+# A level can run a second round on the first one's extracted database
+set source_stage [expr { [info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_2_route" }]
+set eco_stage    [expr { [info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco" }]
+
+read_db $build/$source_stage.odb
 source $platform_dir/setRC.tcl
 
 set_dont_use $dont_use_cells
@@ -20,7 +24,7 @@ set block [ord::get_db_block]
 # The repair can be switched off for a level whose incremental detailed
 # routing fails, so that the routed database passes on unchanged.
 if { !$::env(ECO_REPAIR) } {
-  write_db $build/5_3_eco.odb
+  write_db $build/$eco_stage.odb
   exit
 }
 
@@ -28,14 +32,14 @@ if { !$::env(ECO_REPAIR) } {
 # Extracted timing
 # -----------------------------------------------------------------------------
 foreach name $corners {
-  read_spef -corner $name $build/5_2_route.spef
+  read_spef -corner $name $build/$source_stage.spef
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-set report [open $reports/5_3_eco.txt w]
+set report [open $reports/$eco_stage.txt w]
 proc slack_lines { report label } {
   foreach name $::corners {
     puts $report [format "%-7s setup_wns_%s_ps  %8.1f" $label $name [sta::worst_slack -max -corner $name]]
@@ -58,9 +62,22 @@ foreach inst [$block getInsts] {
 # Slew is repaired first, since extraction showed signal nets over the limit
 # that global routing parasitics had passed (run L07)
 global_route -start_incremental
-repair_design
+# A level can make its own edits first, in LEVEL/eco_repair.tcl
+set level_edits $::env(FLOW_DIR)/$::env(LEVEL)/eco_repair.tcl
+if { [file exists $level_edits] } {
+  source $level_edits
+}
+# A slew margin leaves room for the full route's extraction, which put 32
+# top pins over the limit after a repair with none (run T18)
+set slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0 }]
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap
 repair_hold $::env(ECO_HOLD_MARGIN_PS)
+# Hold buffers come after the slew repair, and two of the top's second round
+# drove past the limit (run T20), so a level can repair slew once more
+if { [info exists ::env(ECO_SLEW_AFTER_HOLD)] && $::env(ECO_SLEW_AFTER_HOLD) } {
+  repair_design
+}
 
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized, so that only their nets need routing again
@@ -85,13 +102,20 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 96 "[llength $moved] new or resized cells legalized with $pad_sites free sites on both sides"
-detailed_placement -max_displacement {20 20}
+# The top's port buffers stand at the ports, where the spine rows are full:
+# 56 of them and two hold cells found no site within 20 um (run T19), so
+# the legalization is tried again with a wider reach before giving up.
+if { [catch { detailed_placement -max_displacement {20 20} } message] } {
+  utl::warn FLW 103 "legalization within 20 um failed ($message), tried again within 100 um"
+  detailed_placement -max_displacement {100 100}
+}
 foreach inst $moved {
   dpl::set_padding_inst $inst 0 0
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+global_connect
 
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -110,8 +134,8 @@ foreach inst [$block getInsts] {
 # Nets in any violation that detailed routing left are routed again as well
 set violating 0
 set route_drc ""
-if { [file exists $reports/5_2_route_drc.rpt] } {
-  set stream [open $reports/5_2_route_drc.rpt]
+if { [file exists $reports/${source_stage}_drc.rpt] } {
+  set stream [open $reports/${source_stage}_drc.rpt]
   set route_drc [read $stream]
   close $stream
 }
@@ -129,10 +153,13 @@ foreach {match names} [regexp -all -inline -line {^violation type: .*\n\s*srcs: 
 utl::info FLW 91 "$violating nets in route violations rerouted"
 
 # A level can route every signal net again on the repaired placement, for
-# when the incremental route stops on pin access (DRT-1231, run T17)
+# when the incremental route stops on pin access (DRT-1231, run T17). Clock
+# nets that the repair left alone keep their wires: routed again, they moved
+# the tree's arrivals by up to 10 ps after the repair had been judged, which
+# left hold 21 ps short at SS (run T19).
 if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) } {
   foreach net [$block getNets] {
-    if { ![$net isSpecial] } {
+    if { ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
       dict set touched [$net getName] $net
     }
   }
@@ -151,14 +178,14 @@ utl::info FLW 90 "[dict size $touched] nets rerouted after repair"
 # Detailed routing of the touched nets
 # -----------------------------------------------------------------------------
 detailed_route \
-  -output_drc           $reports/5_3_eco_drc.rpt \
+  -output_drc           $reports/${eco_stage}_drc.rpt \
   -droute_end_iter      $::env(ROUTE_ITERATIONS) \
   -or_seed              1 \
   -verbose              1
 
 set violations 0
-if { [file exists $reports/5_3_eco_drc.rpt] } {
-  set stream [open $reports/5_3_eco_drc.rpt]
+if { [file exists $reports/${eco_stage}_drc.rpt] } {
+  set stream [open $reports/${eco_stage}_drc.rpt]
   set violations [regexp -all -line {^violation type} [read $stream]]
   close $stream
 }
@@ -166,4 +193,4 @@ puts $report [format "nets_rerouted            %d" [dict size $touched]]
 puts $report [format "drc_violations           %d" $violations]
 close $report
 
-write_db $build/5_3_eco.odb
+write_db $build/$eco_stage.odb

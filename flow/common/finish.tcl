@@ -5,7 +5,8 @@
 
 source $::env(FLOW_DIR)/common/platform.tcl
 
-read_db $build/5_3_eco.odb
+set finish_source [expr { [info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "5_3_eco" }]
+read_db $build/$finish_source.odb
 source $platform_dir/setRC.tcl
 
 # -----------------------------------------------------------------------------

@@ -21,8 +21,12 @@ foreach row [$block getRows] {
   set row_west [expr { min($row_west, [$box xMin] / double($dbu)) }]
   set row_east [expr { max($row_east, [$box xMax] / double($dbu)) }]
 }
+# The last strap pair must also stand inside the rows' east edge. Counting
+# whole pitches over the row width left the spine's east 6.3 um without a
+# strap, and a row of clock leaf buffers there dropped 15.3 mV on the rails
+# (2.2%, run T18).
 set spine_pitch  5.4
-set spine_straps [expr { int(($row_east - $row_west) / $spine_pitch) }]
+set spine_straps [expr { int(($row_east - $row_west - 1.312) / $spine_pitch) + 1 }]
 set spine_offset [expr { $row_west - $core_west + 1.0 }]
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
