@@ -133,6 +133,14 @@ rows without a strap:
     PASS VSS   1.999 % (limit 2.0), 13.99 mV at ITermNode_M1_130518_336420, 321.3 mA
     IR SPREAD FAIL
 
+On T21, with the power of its sign-off run:
+
+::
+
+    PASS VDD   0.971 % (limit 2.0), 6.80 mV at ITermNode_M1_110538_26190, 321.6 mA
+    PASS VSS   0.853 % (limit 2.0), 5.97 mV at ITermNode_M1_110889_26460, 321.6 mA
+    IR SPREAD PASS
+
 5. Sign-off
 ===========
 
