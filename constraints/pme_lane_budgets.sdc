@@ -1,6 +1,6 @@
 # =============================================================================
 # pme_lane_budgets.sdc
-# Lane partition port budgets, half the clock period
+# Lane partition port budgets by interface
 # =============================================================================
 
 # Each lane port meets a spine register across the edge, so the period is
@@ -50,7 +50,12 @@ set_input_delay  {*}$core -min 0     [get_ports rst_n]
 # -----------------------------------------------------------------------------
 # Scan data
 # -----------------------------------------------------------------------------
-set_input_delay  {*}$core -max $half [get_ports {scan_in[*]}]
-set_input_delay  {*}$core -min 0     [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max $half [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0     [get_ports {scan_out[*]}]
+# The chip's scan ports take 40% of the period in every mode and the top's
+# wire to the lane edge up to 30%, which leaves the lane 30% for its scan
+# paths. The same split holds in shift mode at the shift period.
+set scan_external [expr {0.7 * $period}]
+
+set_input_delay  {*}$core -max $scan_external [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -min 0              [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $scan_external [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0              [get_ports {scan_out[*]}]

@@ -189,8 +189,8 @@ queue, holds the scan without losing or repeating any lookup.
 
 The join takes one hit per cycle in hit order and keeps records of partly matched signatures in two ways of
 128 sets. A record holds the flow, signature, anchor, an 8-bit piece bitmap, the count field and a 6-bit
-allocation stamp. Each lane keeps a 6-bit allocation count, which is zero after a core reset. A hit is
-processed as follows:
+allocation stamp, which orders the two records of one set. Both ways are cleared to zero, stamps included,
+after a core reset. A hit is processed as follows:
 
 1. A hit with count field 0 gives a candidate at once, with no lookup and no allocation.
 2. Otherwise the set is join_set(flow, signature, anchor), and a way matches if its record is valid and its
@@ -199,13 +199,17 @@ processed as follows:
    a candidate is given and the record is invalidated. Otherwise the record is kept with the new bitmap and
    its stamp unchanged.
 4. Without a match a way is allocated. The victim is an invalid way (way 0 if both are invalid), else the
-   way whose record is older, the age being (allocation count - stamp) modulo 64. The larger age is older
-   and a tie takes way 0. The new record is valid with the hit's flow, signature, anchor and count field,
-   a bitmap of bit (piece index) alone and a stamp equal to the allocation count, which then increments.
-   A victim that was valid counts as an eviction.
+   older record of the set, which is the way whose stamp plus one, modulo 64, equals the other way's stamp
+   (way 0 if neither does). The new record is valid with the hit's flow, signature, anchor and count field,
+   a bitmap of bit (piece index) alone and a stamp equal to the other way's stamp plus one, modulo 64,
+   whether that way is valid or not. A victim that was valid counts as an eviction.
 
 A piece index above the count field still sets its bitmap bit, but completion looks only at bits 0 to count
-field. Stamps wrap at 64, and the rule above is followed as written for older records too.
+field. A completed record keeps its stamp when it is invalidated. Because each new record takes its
+neighbour's stamp plus one, the newer of two valid records always has the stamp one ahead, however many
+allocations other sets have had in between. For example, with way 0 allocated at the lane's first
+allocation and way 1 a hundred allocations later, a third record for the set at allocation 130 replaces
+way 0.
 
 The set index is the XOR of the seven 7-bit fields of the 49-bit key {3'b000, anchor, signature, flow}, that
 is of key[6:0], key[13:7] and so on up to key[48:42]. For example, flow 0x123, signature 0x2A5 and anchor
@@ -280,7 +284,8 @@ after ``pbuf_in`` is known. In shift mode its registers are on the scan chains.
 
 A request is presented by raising ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``. The host
 holds all four unchanged until ``reg_ack`` is high, and ``reg_ack`` is high for exactly one ``reg_clk``
-cycle. ``reg_rdata`` is valid in that cycle for a read and is not specified for a write. In the cycle after
+cycle. ``reg_rdata`` is valid in that cycle for a read. For a write it is not specified, and it can be zero
+or the word that a read of the same address would return. In the cycle after
 ``reg_ack`` the host drops ``reg_req`` or presents its next request, which the engine takes when it is ready
 for it. A request may be withdrawn without an acknowledge only while ``reg_rst_n`` is asserted.
 
@@ -372,21 +377,36 @@ Commit and data beats, on a bucket             The commit takes its place in eac
                                                bucket. For a beat still in the ingress buffer while the
                                                commit is pending, the order is free.
 Table read and data beats or a commit          The read takes its place in the beat order like a commit
-                                               and returns the bucket as it stands there.
+                                               and returns the bucket as it stands there. A TABLE_READ
+                                               write presented after a commit's ``reg_ack`` returns the
+                                               committed word from every copy of every lane, and one
+                                               acknowledged before the commit is presented returns the
+                                               old word.
+Table reads and RDATA0 to RDATA3               A read of RDATA0 to RDATA3 returns the word of the last
+                                               TABLE_READ acknowledged before it since the last core
+                                               reset, whatever its lane and copy.
 Commit and open join records                   A commit does not touch the join. A record opened under
                                                the old entries stays until it completes or is evicted,
                                                and it can complete with hits on the new entries.
+Staging writes and a commit                    They cannot meet, because the commit holds the register
+                                               port until every lane has written the bucket. A staging
+                                               write after the commit's ``reg_ack`` changes only later
+                                               commits.
 Counter read and an increment                  The read returns the count at one edge while it is
-                                               performed. An event near that edge may or may not be
-                                               included, so the order is free.
-Counter clear and events of earlier beats      The clear acts at its place in the beat order. Every
-                                               event of a later beat is counted. An event of an earlier
-                                               beat that is still in the hit queue or the join may be
-                                               counted before or after the clear, so the order is free.
-Hits to one join set in consecutive cycles     The join forwards the record written at one edge to the
-                                               next hit, so consecutive hits behave as if each came after
-                                               the previous one's write-back, in the bitmap, the victim
-                                               choice and the stamps.
+                                               performed. An event registered near that edge is included
+                                               in this read or only in the next one, so the order is
+                                               free.
+Counter clear and events of earlier beats      The clear acts at its place in the beat order. Every event
+                                               of a later beat is counted, and the beat, byte, hit and
+                                               stall counts of earlier beats are cleared. A candidate or
+                                               an eviction of an earlier beat whose hit is still in the
+                                               hit queue or the join when the clear reaches the table
+                                               stage is either cleared with the counts or counted after
+                                               the clear, so the order is free.
+Hits to one join set                           Each hit sees the set as every earlier hit left it, in the
+                                               bitmap, the victim choice and the stamps. This holds for
+                                               hits in consecutive cycles too, where the join forwards
+                                               the record written at one edge to the next hit.
 Candidates of the four lanes at the queue      The merge takes one candidate per cycle in round-robin
                                                order. Each lane's candidates keep their hit order. The
                                                order across lanes is free.
@@ -395,9 +415,11 @@ Data beats of different lanes                  Each lane keeps its beats in orde
 Two register requests                          The requests are serialized. The next request is taken
                                                only after the previous one is acknowledged and the core
                                                is idle, and it sees every effect of the previous one.
-Staging writes and a commit                    They cannot meet, because the commit holds the register
-                                               port until every lane has written the bucket.
+Register request and ``reg_rst_n``             Section 8.1.
 Register request and a core reset              Section 8.4.
+Beats or candidates and a core reset           Section 8.3.
+CORE_RESET clear and a core reset              Section 8.5.
+Shift or test mode and traffic                 Section 10.
 =============================================  ==========================================================
 
 
@@ -414,12 +436,12 @@ the ``reg_clk`` side of the register port. The effect of each reset is listed be
 =====================  =========================================================================================
 Reset                  Effect
 =====================  =========================================================================================
-``rst_n`` alone        Beats and candidates inside the engine are discarded. Buffers, queues, credits, counters,
-                       sequence numbers and allocation counts are cleared, and CORE_RESET is set. After release
-                       each lane writes zero to all 256 buckets of every table copy and invalidates all 128 sets
-                       of both join ways, in 256 cycles. ``in_ready`` stays low and the core takes no register
-                       request until that ends. STAGE0 to STAGE3, COMMIT and the register side keep their
-                       values. The passing bus is not affected.
+``rst_n`` alone        Beats and candidates inside the engine are discarded. Buffers, queues, credits, counters
+                       and sequence numbers are cleared, and CORE_RESET is set. After release each lane writes
+                       zero to all 256 buckets of every table copy and invalidates all 128 sets of both join
+                       ways, in 256 cycles. ``in_ready`` stays low and the core takes no register request until
+                       that ends. STAGE0 to STAGE3, COMMIT and the register side keep their values. The passing
+                       bus is not affected.
 ``reg_rst_n`` alone    The register side drops the request it holds, keeps ``reg_ack`` low and takes no request
                        until the core is idle. An access that was not acknowledged may or may not have been
                        performed, and it is never acknowledged. Traffic and the core registers are not
@@ -436,9 +458,10 @@ least seven cycles of core reset or three cycles of register-side reset.
 
 For ``rst_n`` one cycle clears every flip-flop that has a reset. The valid bits and credit counters on both
 sides of every lane edge leave reset in the same cycle, so no beat, candidate or credit is in flight across
-an edge when the reset ends. The core side of the register handshake is cleared with them and keeps its
-busy and acknowledge levels low through the table clear, more than 20 ``reg_clk`` cycles, so the register
-side always sees them low. The table clear itself runs after release and is not part of the length.
+an edge when the reset ends. The core side of the register handshake is cleared with them. It holds its
+acknowledge level low and its busy level high through the table clear, more than 20 ``reg_clk`` cycles, so
+the register side always sees the core busy and takes no new request before the clear ends. The table
+clear itself runs after release and is not part of the length.
 
 For ``reg_rst_n`` one cycle clears the register side, and its two synchronizers of the returned levels
 reset to busy. The core side needs no reset from ``reg_rst_n``, because it drops its levels when it sees the
@@ -590,9 +613,15 @@ shift   1            1              100 MHz      100 MHz      Every flip-flop sh
 ======  ===========  =============  ===========  ===========  ===============================================
 
 While ``scan_en`` or ``test_mode`` is high, the chip and write enables of every table, join and queue macro
-are held off, so a shift never writes a macro. While ``scan_en`` is high the clock gates are open. While
-``test_mode`` is high the reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n`` drive the reset
-register stages directly.
+are held off, so a shift never writes a macro. This holds with either input high alone, and it includes
+the table clear, so a core reset with ``test_mode`` high leaves the tables, the join ways and the queue as
+they were. While ``scan_en`` is high the clock gates are open. While ``test_mode`` is high the reset
+synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n`` drive the reset register stages directly.
+
+Sections 2 to 9 apply in func mode. While ``scan_en`` is high the outputs and register replies are not
+specified. With ``test_mode`` high alone the logic runs as in func mode, but no table, join or queue macro
+is read or written, so the candidates and counts of beats in flight are not specified. After a shift the
+flip-flops hold chain data, so both resets are applied in func mode before any beat or register request.
 
 The 20 chains are connected as listed below. No chain mixes clocks.
 

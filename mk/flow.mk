@@ -49,6 +49,8 @@ LANE_ENV = \
   MACRO_LIBS_FF="$(foreach m,$(LANE_MACROS),$(LANE_LIB_DIR)/$(m).lib)" \
   SDC_FILE=$(or $(STAGE_SDC),$(LANE_FLOW_SDC)) \
   CORE_UTILIZATION=54 \
+  DIE_WIDTH_UM=104.004 \
+  DIE_HEIGHT_UM=177.390 \
   PLACE_DENSITY=0.60 \
   MIN_ROUTING_LAYER=M2 \
   MAX_ROUTING_LAYER=M5 \
@@ -58,8 +60,10 @@ LANE_ENV = \
   HOLD_MARGIN_PS=10 \
   ROUTE_ITERATIONS=30 \
   ECO_REPAIR=1 \
-  ECO_SETUP_MARGIN_PS=2 \
-  ECO_HOLD_MARGIN_PS=3 \
+  ECO_SETUP_MARGIN_PS=10 \
+  ECO_HOLD_MARGIN_PS=8 \
+  ECO_PAD_SITES=1 \
+  ECO_REROUTE_ALL=1 \
   SCAN_CHAINS="clk 4" \
   SCAN_CHAIN_LIMIT=1300 \
   CLOCK_TREE_BUDGET_PS=200 \
@@ -93,7 +97,7 @@ $(LANE_BUILD)/3_pdn.odb: $(LANE_BUILD)/2_floorplan.odb flow/common/pdn.tcl flow/
 
 $(LANE_BUILD)/4_place.odb: $(LANE_BUILD)/3_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl \
                            flow/common/check_macros.tcl flow/common/fences.tcl flow/lane/place_setup.tcl flow/lane/place_spread.tcl \
-                           $(LANE_FLOW_SDC)
+                           $(LANE_FLOW_SDC) constraints/pme_lane_common.sdc constraints/pme_lane_budgets.sdc
 	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/4_place.log flow/common/place.tcl
 
 # Timing of the placed lane in functional mode
@@ -174,6 +178,15 @@ $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_eco.odb flow/common/finish.tcl
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/gds.sh
 	$(LANE_ENV) FLOW_HOME=$(FLOW_HOME) flow/common/gds.sh > $(LANE_BUILD)/logs/6_gds.log 2>&1
+
+# Picture of the routed lane, which doc/images/lane_route.png copies
+.PHONY: lane-route-image
+lane-route-image: $(LANE_BUILD)/route.png
+
+$(LANE_BUILD)/route.png: $(LANE_BUILD)/6_final.odb flow/common/route_image.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen $(LANE_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -gui \
+	  -log $(LANE_BUILD)/logs/6_route_image.log flow/common/route_image.tcl
 
 $(LANE_BUILD)/reports/6_final_pme_lane_func.txt: STAGE_SDC = $(LANE_FUNC_SDC)
 $(LANE_BUILD)/reports/6_final_pme_lane_func.txt: $(LANE_BUILD)/6_final.odb flow/common/final_report.tcl $(LANE_FUNC_SDC)

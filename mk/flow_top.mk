@@ -49,6 +49,8 @@ TOP_ENV = \
   TMPDIR=/tmp \
   VT_LIST="LVT RVT SLVT" \
   CLOCK_PERIOD_PS=888 \
+  DIE_WIDTH_UM=238.248 \
+  DIE_HEIGHT_UM=361.260 \
   MACRO_LEFS="$(TOP_QUEUE_LEF) $(TOP_LANE_LEF)" \
   MACRO_LIBS_SS="$(TOP_QUEUE_LIB) $(TOP_LANE_LIB)" \
   MACRO_LIBS_FF="$(TOP_QUEUE_LIB) $(TOP_LANE_LIB_FF)" \
@@ -200,10 +202,10 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_LANE_GDS) flow/common/g
 .PHONY: top-route-image
 top-route-image: $(TOP_BUILD)/route.png
 
-$(TOP_BUILD)/route.png: $(TOP_BUILD)/6_final.odb flow/top/route_image.tcl
+$(TOP_BUILD)/route.png: $(TOP_BUILD)/6_final.odb flow/common/route_image.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -gui \
-	  -log $(TOP_BUILD)/logs/6_route_image.log flow/top/route_image.tcl
+	  -log $(TOP_BUILD)/logs/6_route_image.log flow/common/route_image.tcl
 
 $(TOP_BUILD)/reports/6_final.txt: $(TOP_BUILD)/6_final.odb flow/top/final_report.tcl flow/top/clock_sinks.tcl \
                                   flow/common/final_report.tcl $(TOP_FLOW_SDC)

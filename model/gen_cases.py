@@ -844,12 +844,21 @@ def case_eviction(rotation=0):
                                        [(0, single, 0), (8, table.new_word(), 1)])))
 
     # Scenarios: opening positions, filler runs (word, bytes), closing order. Lane N plays
-    # scenario N + rotation, so that the rotations give every lane every scenario.
+    # scenario N + rotation, so that the rotations give every lane every scenario. A, B
+    # and C are the three records of the target set, and C always replaces A.
+    #   forward   closings in opening order: each finds its record gone, allocates and
+    #             evicts the next, so none completes
+    #   reverse   C and B complete before A's closing piece allocates
+    #   spaced    8 and 56 allocations of other sets between the openings leave the
+    #             outcome of forward (a lane-wide 6-bit count would wrap and replace B)
+    #   spaced64  63 allocations of other sets between A and B, which a lane-wide count
+    #             would stamp alike
+    #   aged      60 allocations of other sets before A and 3 between B and C
     scenarios = [
         ("forward", [0, 8, 16], [], (0, 1, 2)),
         ("reverse", [0, 8, 16], [], (2, 1, 0)),
-        ("wrapped", [0, 11, 34], [(many, 5, 5), (many, 16, 17)], (0, 1, 2)),
-        ("tie", [0, 31, 36], [(many, 5, 18), (single, 24, 6)], (1, 2, 0)),
+        ("spaced", [0, 11, 34], [(many, 5, 5), (many, 16, 17)], (0, 1, 2)),
+        ("spaced64", [0, 31, 36], [(many, 5, 18), (single, 24, 6)], (1, 2, 0)),
         ("aged", [18, 22, 33], [(many, 0, 18), (single, 26, 6)], (1, 2, 0)),
     ]
     closings = 44
@@ -892,13 +901,137 @@ def case_eviction(rotation=0):
         outcome[lane] = (name, signatures)
 
     send_interleaved(case, lane_beats)
-    wanted = {"forward": [], "reverse": [2, 1], "wrapped": [0, 2], "tie": [1, 2], "aged": [1, 2]}
+    wanted = {"forward": [], "reverse": [2, 1], "spaced": [], "spaced64": [1, 2], "aged": [1, 2]}
     notes = []
     for lane, (name, signatures) in outcome.items():
         got = [key[1] for key in produced(case, lane=lane)]
         assert got == [signatures[slot].number for slot in wanted[name]], (name, got)
         notes.append("%s %d" % (name, case.engine.lanes[lane].counters[4]))
     case.note = "evictions per lane: " + ", ".join(notes)
+    case.idle(64)
+    case.check_counters()
+    return case
+
+
+# =============================================================================
+# Case: victimorder
+# =============================================================================
+
+def case_victim_order():
+    """Three records of one set with 98 and 28 allocations of other sets between them."""
+    case = Case("victimorder", 5500)
+    rng = case.random
+    table = Table(rng)
+
+    many = same_byte_word(table, 4)
+    single = same_byte_word(table, 1)
+    fillers = [table.add(Signature(table.free_number(), [(0, many, 0), (8, table.new_word(), 1)]))
+               for _ in range(4)]
+    fillers.append(table.add(Signature(table.free_number(),
+                                       [(0, single, 0), (8, table.new_word(), 1)])))
+
+    # Openings of A, B and C, then the closings of B and A. Between A and B, 2 single and
+    # 24 four-hit positions allocate 98 records; between B and C, 7 positions allocate 28.
+    # A lane-wide count would stamp A 0 and B 35 (allocation 99), and at allocation 128,
+    # where it reads 0 again, it would take B as the older record and evict it.
+    openings = [0, 37, 51]
+    closings = [59, 55, None]
+    runs = [(single, 4, 5), (many, 9, 27), (many, 41, 10)]
+    used = set()
+    plans = []
+    for lane in range(LANES):
+        flow = lane_flows(rng, lane, 1, used)[0]
+        start = rng.randrange(OFFSET_MODULUS)
+        filler_sets = set()
+        for word, position, length in runs:
+            for at in range(position, position + length - 3):
+                for filler in fillers:
+                    if filler.pieces[0][1] == word:
+                        filler_sets.add(join_set(flow, filler.number, (start + at) % OFFSET_MODULUS))
+        target = rng.choice([value for value in range(128) if value not in filler_sets])
+        signatures = []
+        for opening, closing in zip(openings, closings):
+            number = number_for_set(table, flow, (start + opening) % OFFSET_MODULUS, target)
+            distance = (closing if closing is not None else opening + 16) - opening
+            signatures.append(table.add(Signature(number, [(0, table.new_word(), 0),
+                                                           (distance, table.new_word(), 1)])))
+        plans.append((flow, start, signatures))
+    case.load_table(table)
+
+    lane_beats = [[] for _ in range(LANES)]
+    outcome = {}
+    for lane, (flow, start, signatures) in enumerate(plans):
+        stream = Stream(table, 70, start)
+        for signature, opening in zip(signatures, openings):
+            assert stream.plant(signature.piece_at(0), opening, complete=False)
+        for word, position, length in runs:
+            stream.put_bytes(position, word_bytes(word)[:1] * length)
+        for signature, opening, closing in zip(signatures, openings, closings):
+            if closing is not None:
+                assert stream.plant(signature.piece_at(signature.pieces[1][0]), opening,
+                                    complete=False)
+        stream.fill()
+        lane_beats[lane] += segment_beats(flow, stream.start, stream.data)
+        outcome[lane] = signatures
+
+    send_interleaved(case, lane_beats)
+    notes = []
+    for lane, signatures in outcome.items():
+        got = [key[1] for key in produced(case, lane=lane)]
+        assert got == [signatures[1].number], (lane, got)
+        notes.append("%d" % case.engine.lanes[lane].counters[4])
+    case.note = "only B completes; evictions per lane: " + ", ".join(notes)
+    case.idle(64)
+    case.check_counters()
+    return case
+
+
+# =============================================================================
+# Case: stampwrap
+# =============================================================================
+
+def case_stamp_wrap():
+    """Sixty-five records of one set, so that the set's stamps pass 63 to 0."""
+    case = Case("stampwrap", 5600)
+    rng = case.random
+    table = Table(rng)
+    signature = table.add(Signature(table.free_number(), [(0, table.new_word(), 0),
+                                                          (8, table.new_word(), 1)]))
+    case.load_table(table)
+
+    # Every flow opens one record of the lane's target set. Opening k takes stamp k + 1
+    # modulo 64, so opening 64 must replace opening 62 (stamp 63) and keep opening 63
+    # (stamp 0). The closings run newest first, so that no closing piece allocates and
+    # evicts before the kept records complete.
+    openings = 65
+    closings = (64, 63, 62)
+    used = set()
+    lane_beats = [[] for _ in range(LANES)]
+    plans = []
+    for lane in range(LANES):
+        target = rng.randrange(128)
+        flows = lane_flows(rng, lane, openings, used)
+        streams = []
+        for flow in flows:
+            start = rng.randrange(OFFSET_MODULUS)
+            while join_set(flow, signature.number, start) != target:
+                start = rng.randrange(OFFSET_MODULUS)
+            stream = Stream(table, 16, start)
+            assert stream.plant(signature, 0, complete=False)
+            stream.fill()
+            streams.append(stream)
+            lane_beats[lane] += segment_beats(flow, start, stream.data[:8])
+        for number in closings:
+            stream = streams[number]
+            lane_beats[lane] += segment_beats(flows[number], stream.anchor(5), stream.data[5:])
+        plans.append(flows)
+
+    send_interleaved(case, lane_beats)
+    for lane, flows in enumerate(plans):
+        got = [key[0] for key in produced(case, lane=lane)]
+        assert got == [flows[64], flows[63]], (lane, got)
+        assert case.engine.lanes[lane].counters[4] == openings - 2
+    case.note = "openings 64 and 63 complete, 62 evicted; evictions per lane %d" % (openings - 2)
     case.idle(64)
     case.check_counters()
     return case
@@ -1411,6 +1544,8 @@ CASES = [
     ("eviction2", lambda: case_eviction(2)),
     ("eviction3", lambda: case_eviction(3)),
     ("eviction4", lambda: case_eviction(4)),
+    ("victimorder", case_victim_order),
+    ("stampwrap", case_stamp_wrap),
     ("joinhazard", case_joinhazard),
     ("tails", case_tails),
     ("skid", case_skid),

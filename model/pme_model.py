@@ -190,7 +190,6 @@ class Lane:
     def reset(self):
         self.tables = [[0] * TABLE_BUCKETS for _ in range(self.scan_offsets)]
         self.ways = [[JoinRecord() for _ in range(JOIN_SETS)] for _ in range(JOIN_WAYS)]
-        self.alloc_count = 0
         self.sequence = 0
         self.tail = []
         self.counters = [0] * len(COUNTER_NAMES)
@@ -284,19 +283,19 @@ class Lane:
                     return self.emit(anchor, flow, signature, fields["offset"], record.count)
                 return None
 
-        # Allocation and victim
+        # Allocation and victim. The new record takes the other way's stamp plus one, so
+        # the older of two valid records is the one whose stamp is one behind.
         records = [self.ways[way][set_index] for way in range(JOIN_WAYS)]
         if not records[0].valid:
             victim = 0
         elif not records[1].valid:
             victim = 1
         else:
-            ages = [(self.alloc_count - record.stamp) % STAMP_MODULUS for record in records]
-            victim = 1 if ages[1] > ages[0] else 0
+            victim = 1 if (records[1].stamp + 1) % STAMP_MODULUS == records[0].stamp else 0
             self.count("evictions")
+        stamp = (records[1 - victim].stamp + 1) % STAMP_MODULUS
         self.ways[victim][set_index] = JoinRecord(flow, signature, anchor, 1 << index, count,
-                                                  self.alloc_count, True)
-        self.alloc_count = (self.alloc_count + 1) % STAMP_MODULUS
+                                                  stamp, True)
         return None
 
     def emit(self, anchor, flow, signature, offset, count):

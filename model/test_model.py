@@ -145,6 +145,36 @@ class TableAndJoin(unittest.TestCase):
         survivors = {record.signature for way in lane.ways for record in way if record.valid}
         self.assertEqual(survivors, set(numbers[1:3]))
 
+    def test_victim_is_older_after_many_allocations(self):
+        lane = model.Lane(0)
+        flow = 0x000
+        target = join_set(flow, 1, 100)
+        numbers = [number for number in range(1, 1024) if join_set(flow, number, 100) == target]
+        others = [number for number in range(1, 1024) if join_set(flow, number, 100) != target]
+        fields = {"index": 0, "count": 1, "offset": 0}
+        lane.join(flow, 100, dict(fields, signature=numbers[0]))
+        for number in others[:99]:
+            lane.join(flow, 100, dict(fields, signature=number))
+        lane.join(flow, 100, dict(fields, signature=numbers[1]))
+        for number in others[99:128]:
+            lane.join(flow, 100, dict(fields, signature=number))
+        lane.join(flow, 100, dict(fields, signature=numbers[2]))
+        survivors = {record.signature for way in lane.ways for record in way
+                     if record.valid and join_set(flow, record.signature, 100) == target}
+        self.assertEqual(survivors, set(numbers[1:3]))
+
+    def test_victim_across_stamp_wrap(self):
+        lane = model.Lane(0)
+        target = join_set(0x000, 1, 100)
+        anchors = [anchor for anchor in range(1 << 16) if join_set(0x000, 1, anchor) == target]
+        fields = {"signature": 1, "index": 0, "count": 1, "offset": 0}
+        for anchor in anchors[:65]:
+            lane.join(0x000, anchor, fields)
+        kept = sorted((lane.ways[way][target].anchor, lane.ways[way][target].stamp)
+                      for way in range(2))
+        self.assertEqual(kept, [(anchors[63], 0), (anchors[64], 1)])
+        self.assertEqual(lane.counters[4], 63)
+
     def test_one_piece_completes_at_once(self):
         lane = model.Lane(1)
         candidate = lane.join(0x5, 50, {"signature": 3, "index": 0, "count": 0, "offset": 7})

@@ -28,3 +28,8 @@ top_supply_layer = "M5"
 [power.macro_mw]
 fakeram_256x128 = 4.0
 fakeregfile_128x64 = 2.0
+
+# Frozen lane outline at 54% utilization: 104.004 x 177.390 um
+[[goal]]
+figure = "die_area_um2"
+max = 18450.0

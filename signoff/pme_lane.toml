@@ -43,6 +43,13 @@ output_pct = [0.0, 50.0]
 driver     = "SDFHx1_ASAP7_75t_R"
 load_ff    = 4.0
 
+# The chip's scan ports take 40% of the period in every mode and the top's
+# wire up to 30%, which leaves the lane 30% for its scan paths.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------

@@ -76,3 +76,8 @@ fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 144.0
+
+# Frozen die outline from the lane outline at 54% utilization: 238.248 x 361.260 um
+[[goal]]
+figure = "die_area_um2"
+max = 86070.0

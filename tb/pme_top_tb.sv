@@ -1334,9 +1334,9 @@ module pme_top_tb;
   endtask
 
   task automatic test_directed();
-    string names [11];
+    string names [13];
     names = '{"segments", "wrap", "stall", "eviction", "eviction1", "eviction2", "eviction3",
-              "eviction4", "joinhazard", "tails", "skid"};
+              "eviction4", "victimorder", "stampwrap", "joinhazard", "tails", "skid"};
     foreach (names[index]) begin
       core_reset_and_wait();
       play_case(names[index]);
@@ -1524,6 +1524,14 @@ module pme_top_tb;
   int   sweep_first  = 0;
   logic verbose      = 1'b0;
 
+  // A transfer ends when the register side has seen both returned levels low,
+  // up to three reg_clk edges after reg_ack, so the sweeps run that far on.
+  localparam int REG_RETURN_EDGES = 3;
+
+  function automatic int return_cycles();
+    return int'($ceil(REG_RETURN_EDGES * REG_PERIOD / clk_period));
+  endfunction
+
   task automatic test_reset_core();
     int span;
     load_reload_case();
@@ -1533,7 +1541,7 @@ module pme_top_tb;
 
     // Commit span without a reset, idle and back-pressured
     commit_with_reset(-1, 1'b0, 0, 1'b0);
-    span = int'(commit_end - commit_start) + 2;
+    span = int'(commit_end - commit_start) + 2 + return_cycles();
     note($sformatf("idle commit spans %0d clk cycles", span));
     for (int offset = sweep_first; offset < span; offset += sweep_stride)
       commit_with_reset(offset, 1'b0, 0, offset % READBACK_STRIDE == 0 || offset + sweep_stride >= span);
@@ -1541,7 +1549,7 @@ module pme_top_tb;
     // Staging writes do not meet the back-pressure, so this sweep runs over
     // the COMMIT access alone
     commit_with_reset(-1, 1'b1, 1, 1'b0);
-    span = int'(commit_end - commit_request) + 2;
+    span = int'(commit_end - commit_request) + 2 + return_cycles();
     note($sformatf("back-pressured COMMIT spans %0d clk cycles", span));
     for (int offset = sweep_first; offset < span; offset += sweep_stride)
       commit_with_reset(offset, 1'b1, offset % 4,
@@ -1678,7 +1686,7 @@ module pme_top_tb;
     core_reset_and_wait();
     host_recovery(-1);
     table_read_with_reset(-1, 2);
-    span = int'(read_end - read_start) + 2;
+    span = int'(read_end - read_start) + REG_RETURN_EDGES;
     note($sformatf("back-pressured table read spans %0d reg_clk cycles", span));
     for (int offset = 0; offset < span; offset++)
       table_read_with_reset(offset, offset % 4);
@@ -1782,7 +1790,7 @@ module pme_top_tb;
     core_reset_and_wait();
     host_recovery(-1);
     both_in_transfer(-1, 1'b0);
-    span = int'(commit_end - commit_start) + 2;
+    span = int'(commit_end - commit_start) + 2 + return_cycles();
     note($sformatf("commit transfer spans %0d clk cycles", span));
     for (int offset = sweep_first; offset < span; offset += sweep_stride)
       both_in_transfer(offset, offset % READBACK_STRIDE == 0 || offset + sweep_stride >= span);
@@ -1899,6 +1907,7 @@ module pme_top_tb;
 
   task automatic test_scan();
     logic [127:0] word;
+    logic [127:0] held_word;
     logic [31:0]  result;
     logic         done;
     logic [7:0]   sampled [4];
@@ -1908,7 +1917,12 @@ module pme_top_tb;
     load_reload_case();
     probe_pick();
 
-    // A commit with scan_en high must not write the table
+    // A commit with scan_en high must not write the table. The shift leaves every
+    // flip-flop in an unknown state and the table clear after a reset would erase a
+    // wrong write, so test_mode rises before scan_en falls and holds the macros
+    // through both resets and the clear. The bucket then still holds its old word.
+    held_word = ~probe_word;
+    commit_bucket(probe_bucket, held_word);
     @(negedge clk);
     scan_en     = 1'b1;
     core_checks = 1'b0;
@@ -1919,21 +1933,25 @@ module pme_top_tb;
       reg_access(1'b1, REG_STAGE0 + 12'(index), probe_word[32*index +: 32], 1'b0, result, done);
     reg_access(1'b1, REG_COMMIT, {24'd0, probe_bucket}, 1'b0, result, done);
     @(negedge clk);
+    test_mode = 1'b1;
+    @(negedge clk);
     scan_en     = 1'b0;
     reg_bounded = 1'b0;
     reg_timeout = REG_TIMEOUT;
     @(posedge clk);
     #(0.3 * clk_period);
     both_resets_now();
+    wait_core_ready();
+    @(negedge clk);
+    test_mode   = 1'b0;
     core_checks = 1'b1;
     reg_checks  = 1'b1;
-    wait_core_ready();
     for (int lane = 0; lane < 4; lane++)
       for (int copy = 0; copy < SCAN_OFFSETS; copy++) begin
         read_table(lane, copy, probe_bucket, word);
-        if (word !== '0)
-          fail($sformatf("bucket %0d of lane %0d copy %0d is %032h after a commit with scan_en high",
-                         probe_bucket, lane, copy, word));
+        if (word !== held_word)
+          fail($sformatf("bucket %0d of lane %0d copy %0d went from %032h to %032h",
+                         probe_bucket, lane, copy, held_word, word));
       end
 
     // The workload's tables, so that a bucket left uncleared would be hit

@@ -15,4 +15,15 @@ proc repair_hold { margin } {
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin
   set_dont_use $delay_cells
+
+  # The repair takes the one cell with the most delay for its area, and
+  # leaves alone an endpoint whose setup slack is below that cell's delay,
+  # such as a lane's chain head (run L10). The smallest delay cell then
+  # takes what is left.
+  if { [sta::worst_slack -min] < $margin } {
+    set smallest [get_lib_cells HB1xp67_ASAP7_75t_*]
+    unset_dont_use $smallest
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $smallest
+  }
 }

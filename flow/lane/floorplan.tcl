@@ -53,8 +53,6 @@ set join_west_gap   12.0
 set join_channel    14.0
 set macro_halo      1.08
 set core_margin_x   [expr {10 * $site_w}]
-set growth          0.10
-set taps_per_row    6
 
 # Table row across the north edge, in facing pairs: MY with pins east, the
 # logic channel, then R0 with pins west. Pairs stand back to back, and an odd
@@ -75,8 +73,33 @@ foreach table $tables {
 }
 set core_w $x
 
-# Height from the cell area at the target utilization, counted with the
-# scan flops already in and a growth allowance for the clock tree and repair
+# The outline is frozen, so an RTL change cannot move it. Its width must
+# still hold the table row, and its height a whole number of macro steps.
+set die_w       $::env(DIE_WIDTH_UM)
+set die_h       $::env(DIE_HEIGHT_UM)
+if { abs($die_w - ($core_w + 2 * $core_margin_x)) > 1e-3 } {
+  utl::error FLW 26 [format "outline width %.3f um, table row needs %.3f um" \
+    $die_w [expr {$core_w + 2 * $core_margin_x}]]
+}
+
+# A macro origin must lie on the row grid and on the M4 track grid (0.048
+# um), so that the macro pins land on tracks: every eighth row (2.16 um). The
+# core keeps one row of margin at the north and south edges, where the rails'
+# vias to M5 would otherwise leave the die. The tables end within one row of
+# the north edge.
+set macro_step  [expr {8 * $row_h}]
+set table_rows  [expr {int(ceil($table_h / $row_h - 1e-6))}]
+set rows        [expr {int(round($die_h / $row_h)) - 2}]
+if { abs(($rows + 2) * $row_h - $die_h) > 1e-3 || ($rows + 1) % 8 != 0 } {
+  utl::error FLW 27 [format "outline height %.3f um is not 8k - 1 rows plus two" $die_h]
+}
+set core_bottom $row_h
+set core_h      [expr {$rows * $row_h}]
+set core_top    [expr {$core_bottom + $core_h}]
+set table_y     [expr {$core_top - $table_rows * $row_h}]
+set way_y       $macro_step
+
+# Cell area for the record, with the scan flops already in
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -88,23 +111,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set tap_area    [expr {$taps_per_row * 0.108 * $row_h}]
-set core_h_min  [expr {($cell_area * (1 + $growth) + $macro_area) / ($utilization * $core_w - $tap_area / $row_h)}]
-
-# A macro origin must lie on the row grid and on the M4 track grid (0.048
-# um), so that the macro pins land on tracks: every eighth row (2.16 um). The
-# core keeps one row of margin at the north and south edges, where the rails'
-# vias to M5 would otherwise leave the die. The row count is chosen so that
-# the tables end within one row of the north edge.
-set macro_step  [expr {8 * $row_h}]
-set table_rows  [expr {int(ceil($table_h / $row_h - 1e-6))}]
-set rows        [expr {int(ceil(($core_h_min / $row_h + 1) / 8.0)) * 8 - 1}]
-set core_bottom $row_h
-set core_h      [expr {$rows * $row_h}]
-set core_top    [expr {$core_bottom + $core_h}]
-set table_y     [expr {$core_top - $table_rows * $row_h}]
-set way_y       $macro_step
 
 utl::info FLW 21 [format "cell area %.0f um2, macro area %.0f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_w $core_h]

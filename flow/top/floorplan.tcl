@@ -31,8 +31,15 @@ set spine_width  [expr { round(26.0 / 0.432) * 0.432 }]
 set edge_channel [expr { 8 * $row_height }]
 set mid_channel  [expr { 8 * $row_height }]
 
-set die_width  [expr { 2 * $edge_channel + 2 * $lane_width + $spine_width }]
-set die_height [expr { 2 * $edge_channel + 2 * $lane_height + $mid_channel }]
+# The outline is frozen, and the lanes, spine and channels must fill it
+set die_width  $::env(DIE_WIDTH_UM)
+set die_height $::env(DIE_HEIGHT_UM)
+set fill_width  [expr { 2 * $edge_channel + 2 * $lane_width + $spine_width }]
+set fill_height [expr { 2 * $edge_channel + 2 * $lane_height + $mid_channel }]
+if { abs($fill_width - $die_width) > 1e-3 || abs($fill_height - $die_height) > 1e-3 } {
+  utl::error FLW 114 [format "outline %.3f x %.3f um, lanes and spine need %.3f x %.3f um" \
+    $die_width $die_height $fill_width $fill_height]
+}
 set spine_west [expr { $edge_channel + $lane_width }]
 set spine_east [expr { $spine_west + $spine_width }]
 set north_row  [expr { $edge_channel + $lane_height + $mid_channel }]

@@ -70,7 +70,6 @@ module pme_lane_join
   logic        forward0;
   logic        forward1;
   logic [63:0] last_record;
-  logic [5:0]  alloc_count;
   logic [6:0]  sequence_number;
 
   logic        write0;
@@ -179,23 +178,21 @@ module pme_lane_join
   // J1: victim and write-back
   // ---------------------------------------------------------------------------
 
-  logic       wrapped0;
-  logic       wrapped1;
   logic       older1;
   logic       victim1;
   logic [7:0] bitmap;
   logic [5:0] stamp;
+  logic [5:0] next_stamp0;
+  logic [5:0] next_stamp1;
   logic       record_valid;
 
-  // Way 1 is older when (alloc_count - stamp) mod 64 is larger for it. The
-  // ages are not subtracted: a stamp above alloc_count has wrapped, a wrapped
-  // stamp is older than an unwrapped one, and two stamps on the same side
-  // compare directly. This keeps three short compares on the read data.
-  assign wrapped0 = stored0[5:0] > alloc_count;
-  assign wrapped1 = stored1[5:0] > alloc_count;
-  assign older1   = (wrapped1 & ~wrapped0) | (~(wrapped1 ^ wrapped0) & (stored0[5:0] > stored1[5:0]));
+  // Stamps count per set. A new record takes the other way's stamp plus one,
+  // so of two valid records the older is the one whose stamp is one behind.
+  assign next_stamp0 = stored0[5:0] + 6'd1;
+  assign next_stamp1 = stored1[5:0] + 6'd1;
+  assign older1      = next_stamp1 == stored0[5:0];
 
-  // Victim is an invalid way, else the older stamp, way 0 on a tie
+  // Victim is an invalid way, else the older record, way 0 otherwise
   assign victim1 = stored0[63] & (~stored1[63] | older1);
 
   assign allocate = j1_valid & multi_piece & ~match0 & ~match1;
@@ -205,7 +202,7 @@ module pme_lane_join
 
   assign bitmap = ({8{match0}} & stored0[16:9]) | ({8{match1}} & stored1[16:9]) | index_bit;
 
-  assign stamp = match0 ? stored0[5:0] : match1 ? stored1[5:0] : alloc_count;
+  assign stamp = match0 ? stored0[5:0] : match1 ? stored1[5:0] : victim1 ? next_stamp0 : next_stamp1;
 
   // A completed record goes back invalid. The valid bit is formed apart from
   // the candidate write, which drives the FIFO and counters.
@@ -214,11 +211,8 @@ module pme_lane_join
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_count     <= '0;
       sequence_number <= '0;
     end else begin
-      if (allocate)
-        alloc_count <= alloc_count + 6'd1;
       if (complete)
         sequence_number <= sequence_number + 7'd1;
     end

@@ -1,6 +1,6 @@
 # =============================================================================
 # route_image.tcl
-# Picture of the routed top
+# Picture of a routed level
 # =============================================================================
 
 # A failed step would leave the window open, so every error ends the session.
