@@ -284,8 +284,7 @@ after ``pbuf_in`` is known. In shift mode its registers are on the scan chains.
 
 A request is presented by raising ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``. The host
 holds all four unchanged until ``reg_ack`` is high, and ``reg_ack`` is high for exactly one ``reg_clk``
-cycle. ``reg_rdata`` is valid in that cycle for a read. For a write it is not specified, and it can be zero
-or the word that a read of the same address would return. In the cycle after
+cycle. In that cycle ``reg_rdata`` holds the read data of a read and zero for a write. In the cycle after
 ``reg_ack`` the host drops ``reg_req`` or presents its next request, which the engine takes when it is ready
 for it. A request may be withdrawn without an acknowledge only while ``reg_rst_n`` is asserted.
 
@@ -396,13 +395,11 @@ Counter read and an increment                  The read returns the count at one
                                                performed. An event registered near that edge is included
                                                in this read or only in the next one, so the order is
                                                free.
-Counter clear and events of earlier beats      The clear acts at its place in the beat order. Every event
-                                               of a later beat is counted, and the beat, byte, hit and
-                                               stall counts of earlier beats are cleared. A candidate or
-                                               an eviction of an earlier beat whose hit is still in the
-                                               hit queue or the join when the clear reaches the table
-                                               stage is either cleared with the counts or counted after
-                                               the clear, so the order is free.
+Counter clear and events of earlier beats      The clear acts at its place in the beat order, and it
+                                               waits there until every hit of earlier beats has left
+                                               the join. Every event of an earlier beat is cleared,
+                                               candidates and evictions included, and every event of a
+                                               later beat is counted.
 Hits to one join set                           Each hit sees the set as every earlier hit left it, in the
                                                bitmap, the victim choice and the stamps. This holds for
                                                hits in consecutive cycles too, where the join forwards
@@ -564,9 +561,10 @@ Kind  Operation        Fields and action
 ====  ===============  ======================================================================================
 
 The lane performs operations in beat order at its table stage, after every lookup of earlier beats and
-before any lookup of later ones. It counts completed operations in an 8-bit counter that wraps. A table
-write is complete when its macro writes are done, a table read when the read-back register is loaded, and a
-clear when the counters are zero.
+before any lookup of later ones. A clear also waits there for the hits of earlier beats to leave the join
+(section 7). The lane counts completed operations in an 8-bit counter that wraps. A table write is complete
+when its macro writes are done, a table read when the read-back register is loaded, and a clear when the
+counters are zero.
 
 9.3 Candidates and credits
 --------------------------

@@ -1415,6 +1415,11 @@ def case_registers():
     traffic(2)
     case.check_counters()
 
+    # Writes to counters that hold counts
+    for lane in range(LANES):
+        case.reg_write(counter_address(lane, lane), 0xFFFFFFFF)
+    case.check_counters()
+
     # Counter clear: lanes 0 and 2, then all
     case.reg_write(model.REG_COUNT_CLEAR, 0x5)
     case.reg_read(model.REG_COUNT_CLEAR)

@@ -181,6 +181,21 @@ class TableAndJoin(unittest.TestCase):
         self.assertEqual(split_candidate(candidate)["anchor"], 43)
         self.assertEqual(lane.live_records(), 0)
 
+    def test_count_clear_cuts_between_beats(self):
+        engine = Engine()
+        flow = 0x001
+        lane = flow_lane(flow)
+        word = 0x11223344
+        one_piece_table(engine, word, 77)
+        data = list(word.to_bytes(4, "little")) * 4
+        self.assertEqual(len(engine.beat(flow, 100, data, 16, True)), 4)
+        engine.reg_write(model.REG_COUNT_CLEAR, 1 << lane)
+        counts = [engine.reg_read(model.counter_address(lane, index)) for index in range(6)]
+        self.assertEqual(counts, [0] * 6)
+        self.assertEqual(len(engine.beat(flow, 116, data, 16, False)), 4)
+        counts = [engine.reg_read(model.counter_address(lane, index)) for index in range(6)]
+        self.assertEqual(counts, [1, 16, 4, 4, 0, 0])
+
     def test_scan_positions(self):
         lane = model.Lane(0)
         lane.data_beat(0, 0, [0] * 16, 16, True)

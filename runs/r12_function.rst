@@ -6,7 +6,8 @@ The join's victim rule now orders the two records of a set by stamps of that set
 Interface Specification, section 3.4). A new record takes the other way's stamp plus one, modulo 64, and of
 two valid records the victim is the one whose stamp plus one equals the other's. The lane-wide 6-bit
 allocation count is gone. F02 is the function sign-off of both levels on the changed RTL, with the bench
-and cases described below.
+and cases described below. F03 (section 6) repeated it on the same RTL after two orders of the
+specification were fixed, and closed two of the three control survivors.
 
 1. Failure on the Frozen RTL
 ============================
@@ -158,8 +159,8 @@ Level       Mutant                                     Disposition
 pme_lane    100, ``pme_lane.sv:322``, ``~join_busy``   A counter clear can act while the join still holds
             stuck at 1 in ``drained``                  the last hit of an earlier beat, whose candidate or
                                                        eviction then counts after the clear. Section 7 of
-                                                       the specification leaves this order free and now
-                                                       names both outcomes.
+                                                       the specification left this order free and named
+                                                       both outcomes.
 pme_lane    109, ``pme_lane_lookup.sv:190``, the skid  The skid offsets load every cycle. While the skid is
             load condition stuck                       valid the scan is held and no table copy is read,
                                                        so the macro's output and the offsets stay as they
@@ -167,9 +168,9 @@ pme_lane    109, ``pme_lane_lookup.sv:190``, the skid  The skid offsets load eve
                                                        fails because it cuts the macro out.
 pme_top     96, ``pme_reg_block.sv:84``,               A write to RDATA0 to RDATA3 or to a counter runs a
             ``~req_write`` stuck at 0 in               status read, is acknowledged a few cycles later and
-            ``start_stat``                             returns that word on ``reg_rdata``. Section 6.1 now
-                                                       states that ``reg_rdata`` of a write can be zero or
-                                                       the word a read would return.
+            ``start_stat``                             returns that word on ``reg_rdata``. Section 6.1
+                                                       stated that ``reg_rdata`` of a write could be zero
+                                                       or the word a read would return.
 ==========  =========================================  ===================================================
 
 5. Not Run
@@ -178,3 +179,97 @@ pme_top     96, ``pme_reg_block.sv:84``,               A write to RDATA0 to RDAT
 Gate simulation was not run at either level, because both netlists are being rebuilt on the changed RTL.
 The scan run's new sequence has therefore not been simulated on a netlist with scan chains. The lock and
 design checks and every physical check were outside F02.
+
+
+6. F03: Clear Order and Write Replies
+=====================================
+
+Two points of the Pachanga-PME Interface Specification now state the one outcome that the RTL gives, and
+the bench holds the design to them. The RTL is the one of F02.
+
+A counter clear waits at its place in the beat order until every hit of earlier beats has left the join,
+so the candidates and evictions of earlier beats are cleared with the other counts (section 7). The lane's
+``drained`` term has always included the join's busy bit. After its case, the backpressure run holds
+``cand_ready`` low through a 40-beat flood of one lane with a one-piece signature on every fourth
+position, until the candidate queue and the lane's hit queue are full. A COUNT_CLEAR of that lane then
+reaches the scan behind every beat while hits still wait for the join. ``cand_ready`` is released 200
+cycles after the request, the acknowledge must come after the release, and all six counters must read
+zero. This runs on every lane. A probe in a copy of the bench saw lane 1 at the request with 15 hits in
+its hit queue and 4 of its 8 beat credits free, so no beat was left in the ingress to pass the clear. A
+copy of the RTL without ``~join_busy`` in ``drained`` (mutant 100) counts the last candidate after the
+clear:
+
+::
+
+    BENCH FAIL t=4443.217 ns cycle 5004: lane 0 counter 3 after a clear behind held hits: read of 103 gave 00000001, expected 00000000 (mask ffffffff)
+    BENCH FAIL t=6963.217 ns cycle 7841: lane 3 counter 3 after a clear behind held hits: read of 133 gave 00000001, expected 00000000 (mask ffffffff)
+    BENCH FAIL backpressure: 4 errors
+
+The model gained a unit check that a clear between two beats zeroes all six counts and that the later
+beat counts again. A copy of the model whose clear kept the candidate count failed it
+(``[0, 0, 0, 4, 0, 0] != [0, 0, 0, 0, 0, 0]``) and the replay of the registers case.
+
+``reg_rdata`` is zero in the acknowledge cycle of a write (section 6.1). The bench checks this on every
+write outside shift mode, and the registers case now writes to one counter of every lane while the
+counters hold counts. A copy of the RTL without ``~req_write`` in ``start_stat`` (mutant 96) fails the
+tables run:
+
+::
+
+    BENCH FAIL t=28503.217 ns cycle 32098: write to 100 acknowledged with reg_rdata 00000002, expected zero
+    BENCH FAIL t=35223.217 ns cycle 39666: write to 00c acknowledged with reg_rdata d5df4000, expected zero
+    BENCH FAIL tables: 5 errors
+
+That mutant also acknowledges such a write about five ``clk`` cycles later. The specification fixes no
+access time, so the bench does not judge it.
+
+Mutant 109 stays a survivor, and it is equivalent. The skid offsets are read only at a hit advance with
+the skid valid. The skid becomes valid at an edge where the scan is held, so no table copy is enabled at
+that edge, and the macro model keeps its read data while its chip enable is low. The skid stays valid
+only while the hold lasts, and the first edge without it both empties the skid and is the first that can
+read a copy again. The table clear runs only after a core reset, which empties the skid. The table
+outputs, and with them the compare offsets, therefore do not change while the skid is valid, and the
+mutant reloads the value that the skid already holds. The proof cannot show this because it cuts the
+macro out and treats its output as a free input.
+
+``make model-test`` passed its 18 unit checks, and a fresh run of the generator matched the committed
+cases. ``make xcheck`` passed. ``make sim`` passed all nine runs in 9.33 s of processor time:
+
+::
+
+    tables        PASS   0.28 s  FIGURE cycles 43592 FIGURE candidates_received 48
+    backpressure  PASS   0.05 s  FIGURE cycles 7977 FIGURE candidates_received 904
+
+The function checks of both levels ran one after the other on four threads:
+
+::
+
+    signoff run signoff/pme_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out FOLDER/lane
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        12 of 12 items passed, 313 s
+    PASS  coverage     3 of 3 items passed, 318 s
+    PASS  mutants      2 of 2 items passed, 482 s
+            note: survivor 109 (control): rtl/lane/pme_lane_lookup.sv:190: u_lookup.skid_valid stuck at 0 ...
+
+    signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants -j 4 --out FOLDER/top
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        13 of 13 items passed, 193 s
+    PASS  coverage     3 of 3 items passed, 281 s
+    PASS  mutants      2 of 2 items passed, 455 s
+
+The backpressure run caught mutant 100 and the tables run caught mutant 96. The figures of F02 and F03
+are compared below. Throughput (144.14 Gb/s) and worst latency (18 cycles) did not change.
+
+==================  ================  ================  ================  ================
+Figure              pme_lane, F02     pme_lane, F03     pme_top, F02      pme_top, F03
+==================  ================  ================  ================  ================
+Lines               355 of 356        355 of 356        596 of 597        596 of 597
+Branches            162 of 163        162 of 163        270 of 271        270 of 271
+Mutants, all        30 of 30          30 of 30          30 of 30          30 of 30
+Mutants, control    18 of 20          19 of 20          19 of 20          20 of 20
+Survivors           100, 109          109               96                none
+==================  ================  ================  ================  ================
+
+Gate simulation was again not run, and the physical checks were outside F03.

@@ -569,6 +569,9 @@ module pme_top_tb;
         if (waited <= 2 && reg_checks)
           fail($sformatf("reg_ack %0d reg_clk edges after request %03h, too early to be its reply",
                          waited, address));
+        if (write && reg_checks && reg_rdata !== '0)
+          fail($sformatf("write to %03h acknowledged with reg_rdata %08h, expected zero",
+                         address, reg_rdata));
         result = reg_rdata;
         done   = 1'b1;
         break;
@@ -1293,6 +1296,69 @@ module pme_top_tb;
   endtask
 
   // ===========================================================================
+  // Counter clear behind held hits
+  // ===========================================================================
+
+  // cand_ready is held low through a flood of one lane until the candidate
+  // queue and the lane's hit queue are full. The last beats wait in the lane's
+  // FIFO with credits to spare, so the clear goes to the lane behind every beat
+  // and reaches the scan while hits of those beats still wait for the join.
+  localparam logic [9:0] CLEAR_SIGNATURE = 10'd93;
+  localparam int         CLEAR_BEATS     = 40;
+  localparam int         CLEAR_READY_LOW = 200;
+
+  // One-piece signature whose word, repeated, hits only where it is aligned
+  task automatic clear_pick();
+    logic [31:0] word;
+    logic [31:0] turned;
+    logic        clean;
+    do begin
+      word  = random32();
+      clean = 1'b1;
+      for (int turn = 1; turn < 4; turn++) begin
+        turned = (word >> (8 * turn)) | (word << (32 - 8 * turn));
+        if (piece_bucket(turned) == piece_bucket(word) && piece_tag(turned) == piece_tag(word))
+          clean = 1'b0;
+      end
+    end while (!clean);
+    flood_piece = word;
+    flood_entry = {1'b1, piece_tag(word), CLEAR_SIGNATURE, 3'd0, 3'd0, 6'd0};
+    commit_bucket(piece_bucket(word), {96'd0, flood_entry});
+  endtask
+
+  task automatic clear_behind_hits(input int lane);
+    int unsigned released;
+    int unsigned acknowledged;
+    released     = 0;
+    acknowledged = 0;
+    ready_forced_low = 1'b1;
+    flood_segment(lane, CLEAR_BEATS);
+    repeat (QUIET_CYCLES)
+      @(negedge clk);
+    fork
+      begin
+        reg_write_word(REG_COUNT_CLEAR, 32'd1 << lane);
+        acknowledged = cycle;
+      end
+      begin
+        wait (reg_in_flight);
+        repeat (CLEAR_READY_LOW)
+          @(negedge clk);
+        ready_forced_low = 1'b0;
+        released         = cycle;
+      end
+    join
+    if (acknowledged <= released)
+      fail($sformatf("COUNT_CLEAR of lane %0d acknowledged while hits of earlier beats were held", lane));
+    wait_drained("counter clear behind held hits");
+    repeat (QUIET_CYCLES)
+      @(negedge clk);
+    for (int index = 0; index < 6; index++)
+      reg_read_check(REG_COUNTERS + 12'(16 * lane + index), 32'd0, '1,
+                     $sformatf("lane %0d counter %0d after a clear behind held hits", lane, index));
+  endtask
+
+  // ===========================================================================
   // Figures and end of run
   // ===========================================================================
 
@@ -1357,6 +1423,10 @@ module pme_top_tb;
 
   task automatic test_backpressure();
     play_case("backpressure");
+    core_reset_and_wait();
+    clear_pick();
+    for (int lane = 0; lane < 4; lane++)
+      clear_behind_hits(lane);
   endtask
 
   // ---------------------------------------------------------------------------
