@@ -3,9 +3,9 @@
 # Lane partition, for writing its timing views
 # =============================================================================
 
-# The views are written with no driver on the clock pin and no uncertainty,
-# because write_timing_model folds the pin's driver into every arc and the
-# top level adds its own uncertainty.
+# The views are written with no driver on any pin and no uncertainty,
+# because write_timing_model folds a pin's driver into every arc and the
+# top level adds its own drivers and uncertainty.
 
 # -----------------------------------------------------------------------------
 # Clock
@@ -38,5 +38,9 @@ set_case_analysis 0 [get_ports test_mode]
 set data_inputs [get_ports {beat_valid beat_kind[*] beat_data[*] beat_bytes[*] beat_offset[*] beat_flow[*] beat_first beat_last
                              cand_credit stat_addr[*] rst_n scan_en test_mode scan_in[*]}]
 
-set_driving_cell -lib_cell SDFHx1_ASAP7_75t_R -from_pin CLK -pin QN $data_inputs
-set_load         4                                                  [all_outputs]
+# A driving cell on the data inputs would be folded into every setup and
+# hold arc as well, and the top adds its own driver, which made the lane's
+# hold arcs up to 9.8 ps optimistic at FF (run T22). The inputs get the
+# edge of a spine register's output instead.
+set_input_transition 20 $data_inputs
+set_load             4  [all_outputs]

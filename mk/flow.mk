@@ -170,11 +170,26 @@ $(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_2_route.s
                            flow/common/legalize.tcl flow/common/hold.tcl $(LANE_FLOW_SDC)
 	CORNERS="SS FF" $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_3_eco.log flow/common/eco.tcl
 
+# The first round routes every signal net again, and 8 pins on macro output
+# nets came out up to 330.7 ps against the 320 ps slew limit (run L11). A
+# slew margin in that round left global routing unfinished after 40 minutes,
+# so a second round repairs slew on the first round's extraction and routes
+# only the nets that it touches.
+$(LANE_BUILD)/5_3_eco.spef: $(LANE_BUILD)/5_3_eco.odb flow/common/extract.tcl
+	EXTRACT_STAGE=5_3_eco $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_3_extract.log flow/common/extract.tcl
+
+$(LANE_BUILD)/5_4_eco.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_3_eco.spef flow/common/eco.tcl \
+                           flow/common/legalize.tcl flow/common/hold.tcl $(LANE_FLOW_SDC)
+	CORNERS="SS FF" $(LANE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco ECO_REROUTE_ALL=0 ECO_SLEW_AFTER_HOLD=1 \
+	  ECO_SETUP_MARGIN_PS=2 ECO_HOLD_MARGIN_PS=3 \
+	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(LANE_BUILD)/logs/5_4_eco.log \
+	  flow/common/eco.tcl
+
 # -----------------------------------------------------------------------------
 # Final database, netlist, parasitics, GDS and routed timing
 # -----------------------------------------------------------------------------
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_eco.odb flow/common/finish.tcl
-	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/6_final.log flow/common/finish.tcl
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco.odb flow/common/finish.tcl
+	FINISH_SOURCE=5_4_eco $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/6_final.log flow/common/finish.tcl
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/gds.sh
 	$(LANE_ENV) FLOW_HOME=$(FLOW_HOME) flow/common/gds.sh > $(LANE_BUILD)/logs/6_gds.log 2>&1

@@ -41,6 +41,48 @@ if { $::env(VIEW) == "lib" && $source_stage != "4_place" } {
   set_propagated_clock [all_clocks]
   set view_name ${design}_[string tolower $corner]
   write_timing_model -library_name $view_name -cell_name $design $build/$view_name.lib
+
+  # Each output's hold slack against its budget: its earliest change after
+  # the mean late clock arrival at the flip-flops and the lane SDC's 8 ps of
+  # hold uncertainty, with the session's derates. The top repairs hold at the
+  # lane outputs as if each changed that much earlier.
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if { ![regexp {^(SDF|DFF)} [[[$pin instance] cell] name]] } {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if { $path != "NULL" } {
+      lappend arrivals [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  if { [llength $arrivals] == 0 } {
+    error "no clocked flip-flop in $design"
+  }
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  set hold_uncertainty 8.0
+  set stream [open $build/$view_name.budget w]
+  puts $stream "# Output hold slack of $design against its budget, $corner, ps"
+  puts $stream [format "clock_mean_late %.2f" $mean]
+  puts $stream "flip_flops [llength $arrivals]"
+  foreach port [all_outputs] {
+    set pin [sta::find_pin [get_full_name $port]]
+    set earliest ""
+    foreach edge {rise fall} {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge min]
+      if { $path != "NULL" } {
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if { $earliest eq "" || $arrival < $earliest } {
+          set earliest $arrival
+        }
+      }
+    }
+    if { $earliest ne "" } {
+      puts $stream [format "output %s %.2f" [get_full_name $port] [expr { $earliest - $mean - $hold_uncertainty }]]
+    }
+  }
+  close $stream
 }
 
 if { $::env(VIEW) == "lib" && $source_stage == "4_place" } {

@@ -72,7 +72,15 @@ if { [file exists $level_edits] } {
 set slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0 }]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap
+# A level can time its hold repair against other delays than the views give,
+# in the procs level_hold_begin and level_hold_end of its edits
+if { [llength [info procs level_hold_begin]] } {
+  level_hold_begin
+}
 repair_hold $::env(ECO_HOLD_MARGIN_PS)
+if { [llength [info procs level_hold_end]] } {
+  level_hold_end
+}
 # Hold buffers come after the slew repair, and two of the top's second round
 # drove past the limit (run T20), so a level can repair slew once more
 if { [info exists ::env(ECO_SLEW_AFTER_HOLD)] && $::env(ECO_SLEW_AFTER_HOLD) } {
@@ -177,11 +185,44 @@ utl::info FLW 90 "[dict size $touched] nets rerouted after repair"
 # -----------------------------------------------------------------------------
 # Detailed routing of the touched nets
 # -----------------------------------------------------------------------------
-detailed_route \
-  -output_drc           $reports/${eco_stage}_drc.rpt \
-  -droute_end_iter      $::env(ROUTE_ITERATIONS) \
-  -or_seed              1 \
-  -verbose              1
+# The incremental route stopped twice on an untouched scan flop's SE pin
+# with no access point (DRT-1231, run L11). The nets of that flop lose their
+# wires too, and the route is tried again.
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc           $reports/${eco_stage}_drc.rpt \
+      -droute_end_iter      $::env(ROUTE_ITERATIONS) \
+      -or_seed              1 \
+      -verbose              1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name] } {
+    error $message
+  }
+  set inst_name [regsub {/[^/]+$} $pin_name {}]
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if { $inst == "NULL" } {
+    error $message
+  }
+  utl::warn FLW 107 "no access point on $pin_name, its instance's nets routed again"
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] $net
+    }
+  }
+  global_route -end_incremental
+}
 
 set violations 0
 if { [file exists $reports/${eco_stage}_drc.rpt] } {

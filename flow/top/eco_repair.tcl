@@ -7,6 +7,7 @@
 # routing is incremental, before repair_design.
 
 source $::env(FLOW_DIR)/common/port_buffers.tcl
+source $::env(FLOW_DIR)/top/clock_sinks.tcl
 
 # -----------------------------------------------------------------------------
 # Clock leaves with slow edges
@@ -114,6 +115,7 @@ proc split_clock_leaves { block threshold span prefix } {
 # away and read 124 ps at SS (run T20). They get a copy of that net's driver
 # beside them, on the same input net, so that their depth stays the same.
 proc buffer_queue_clocks { block prefix } {
+  set spine_mean [mean [arrivals [dict get [clock_sink_groups $block] spine]]]
   set copies 0
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] ne "fakeregfile_128x64" } {
@@ -144,10 +146,93 @@ proc buffer_queue_clocks { block prefix } {
     lassign [[lindex $pins 0] getAvgXY] found x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+
+    # The copy drives two pins only and put them 31 ps before the spine mean,
+    # the earliest sinks of the engine (run T22). Its size is the one that
+    # brings the pins nearest the spine mean.
+    set names [list [$inst getName]/wclk [$inst getName]/rclk]
+    set vt [lindex [split [[$driver getMaster] getName] _] end]
+    set best ""
+    set best_offset 1e9
+    foreach size {BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
+      set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+      if { $master == "NULL" } {
+        continue
+      }
+      $copy swapMaster $master
+      set offset [expr { abs([mean [arrivals $names]] - $spine_mean) }]
+      if { $offset < $best_offset } {
+        set best_offset $offset
+        set best $master
+      }
+    }
+    $copy swapMaster $best
     incr copies
-    utl::info FLW 105 "[$inst getName] clock pins moved from [$net getName] to a copy of [$driver getName]"
+    utl::info FLW 105 [format "%s clock pins moved from %s to a %s copy of %s, %.1f ps off the spine mean" \
+                         [$inst getName] [$net getName] [$best getName] [$driver getName] $best_offset]
   }
   return $copies
+}
+
+# -----------------------------------------------------------------------------
+# Hold at the lane outputs against the lane budget
+# -----------------------------------------------------------------------------
+# A lane output may change as early as the lane's mean clock arrival, its
+# budget's minimum of 0. The view gives each output its own later arrival, so
+# hold repair let the top's side rely on it, and in flat timing u_lane3's
+# status outputs and u_lane1's cand_valid needed up to 12.7 ps more at FF
+# than their budget gives (run T22). During hold repair each lane output's
+# clock-to-output arc is shortened by the output's hold slack against its
+# budget, which the lane's view session writes beside the view. The slack is
+# early-derated, so the arc loses it divided by the early derate of 0.95.
+proc level_hold_begin {} {
+  global corners macro_libs
+  set block [ord::get_db_block]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "pme_lane" } {
+      lappend lanes [$inst getName]
+    }
+  }
+  set margins {}
+  foreach corner $corners {
+    set liberty [lsearch -inline $macro_libs($corner) *pme_lane*]
+    set budget  [regsub {\.lib$} $liberty .budget]
+    if { ![file readable $budget] } {
+      utl::error FLW 108 "no lane budget file $budget"
+    }
+    set stream [open $budget]
+    foreach {line name value} [regexp -all -inline -line {^output (\S+) (\S+)$} [read $stream]] {
+      dict set margins $corner $name $value
+    }
+    close $stream
+  }
+
+  # Arc delays of every corner from one report, min and max for each
+  set count 0
+  foreach lane $lanes {
+    dict for {name margin} [dict get $margins [lindex $corners 0]] {
+      set from [get_pins $lane/clk]
+      set to   [get_pins $lane/$name]
+      utl::redirectStringBegin
+      report_edges -from $from -to $to
+      set text [utl::redirectStringEnd]
+      foreach {line sense values} [regexp -all -inline -line {\^ -> ([\^v]) (\S+)$} $text] {
+        set delays [split $values :]
+        foreach corner $corners index [lsearch -all $corners *] {
+          set shortened [expr { [lindex $delays [expr { 2 * $index }]] - [dict get $margins $corner $name] / 0.95 }]
+          set_assigned_delay -cell [expr { $sense eq "^" ? "-rise" : "-fall" }] -min -scene $corner \
+            -from $from -to $to $shortened
+        }
+      }
+      incr count
+    }
+  }
+  utl::info FLW 109 "$count lane outputs timed for hold from the lane mean"
+}
+
+proc level_hold_end {} {
+  sta::remove_delay_slew_annotations
 }
 
 # -----------------------------------------------------------------------------
