@@ -200,7 +200,7 @@ lane-route-image: $(LANE_BUILD)/route.png
 
 $(LANE_BUILD)/route.png: $(LANE_BUILD)/6_final.odb flow/common/route_image.tcl
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen $(LANE_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -gui \
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=300 $(LANE_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -gui \
 	  -log $(LANE_BUILD)/logs/6_route_image.log flow/common/route_image.tcl
 
 $(LANE_BUILD)/reports/6_final_pme_lane_func.txt: STAGE_SDC = $(LANE_FUNC_SDC)

@@ -19,7 +19,8 @@ if { [catch {
   gui::set_display_controls "Nets/Ground" visible false
 
   set die [$block getDieArea]
-  save_image -width 700 \
+  set width [expr { [info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 700 }]
+  save_image -width $width \
     -area [list 0 0 [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]] \
     $::env(BUILD_DIR)/route.png
   if { ![file exists $::env(BUILD_DIR)/route.png] } {

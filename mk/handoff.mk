@@ -1,0 +1,152 @@
+# =============================================================================
+# handoff.mk
+# Top views, Liberty check and hand-off folder
+# =============================================================================
+
+.PHONY: top-views liberty-check handoff handoff-views handoff-collect
+
+# -----------------------------------------------------------------------------
+# Top views, one corner a session
+# -----------------------------------------------------------------------------
+TOP_VIEW_DIR     ?= $(TOP_BUILD)
+TOP_VIEWS_SDC    ?= constraints/pme_top_views.sdc
+TOP_VIEW_THREADS ?= 4
+
+TOP_VIEW_ENV = $(TOP_ENV) \
+  THREADS=$(TOP_VIEW_THREADS) \
+  VIEW_DIR=$(TOP_VIEW_DIR) \
+  SDC_FILE=$(TOP_VIEWS_SDC)
+
+TOP_VIEW_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(TOP_VIEW_THREADS) -exit
+
+top-views: $(TOP_VIEW_DIR)/pme_top.lef $(TOP_VIEW_DIR)/pme_top_ss.lib $(TOP_VIEW_DIR)/pme_top_tt.lib \
+           $(TOP_VIEW_DIR)/pme_top_ff.lib
+
+$(TOP_VIEW_DIR)/pme_top.lef: $(TOP_BUILD)/6_final.odb flow/top/abstract.tcl
+	mkdir -p $(TOP_VIEW_DIR)/logs
+	$(TOP_VIEW_ENV) VIEW=lef $(TOP_VIEW_OPENROAD) -log $(TOP_VIEW_DIR)/logs/abstract_lef.log flow/top/abstract.tcl
+
+# The platform takes the typical corner's macro views from the slow list, so
+# both lists name the lane view of the corner being written.
+$(TOP_VIEW_DIR)/pme_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(LANE_BUILD)/pme_lane_%.lib \
+                               flow/top/abstract.tcl $(TOP_VIEWS_SDC)
+	mkdir -p $(TOP_VIEW_DIR)/logs
+	$(TOP_VIEW_ENV) VIEW=lib CORNER=$(shell echo $* | tr a-z A-Z) \
+	  MACRO_LIBS_SS="$(TOP_QUEUE_LIB) $(LANE_BUILD)/pme_lane_$*.lib" \
+	  MACRO_LIBS_FF="$(TOP_QUEUE_LIB) $(LANE_BUILD)/pme_lane_$*.lib" \
+	  $(TOP_VIEW_OPENROAD) -log $(TOP_VIEW_DIR)/logs/abstract_$*.log flow/top/abstract.tcl
+
+$(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef: $(LANE_BUILD)/6_final.odb
+
+# -----------------------------------------------------------------------------
+# Liberty views against flat timing
+# -----------------------------------------------------------------------------
+# Each view's port arcs are set against the same arcs in flat timing of the
+# routed netlists with their parasitics, at SS and FF, the lane alone and the
+# top with its four lanes. The tolerance of 5 ps stays below the specification's
+# 8 ps hold uncertainty, so that a view's error can never take a whole hold
+# margin at the level above. An arc that stays inside one level is written
+# from the same netlist and parasitics as flat timing reads, and agrees far
+# closer.
+LIBERTY_CHECK_DIR       ?= $(BUILD)/liberty_check
+LIBERTY_CHECK_LEVELS    ?= pme_lane pme_top
+LIBERTY_CHECK_TOLERANCE ?= 5
+LIBERTY_CHECK_THREADS   ?= 4
+LIBERTY_CHECK_LANE_SS   ?= $(LANE_BUILD)/pme_lane_ss.lib
+LIBERTY_CHECK_LANE_FF   ?= $(LANE_BUILD)/pme_lane_ff.lib
+LIBERTY_CHECK_TOP_SS    ?= $(TOP_VIEW_DIR)/pme_top_ss.lib
+LIBERTY_CHECK_TOP_FF    ?= $(TOP_VIEW_DIR)/pme_top_ff.lib
+
+LIBERTY_CHECK_ENV = \
+  FLOW_DIR=flow \
+  PLATFORM_DIR=$(FLAT_PLATFORM_DIR) \
+  VT_LIST="LVT RVT SLVT" \
+  MACRO_LEFS="" \
+  MACRO_LIBS_SS="$(FLAT_MACRO_LIBS)" \
+  MACRO_LIBS_FF="$(FLAT_MACRO_LIBS)"
+
+LIBERTY_CHECK_INPUTS = \
+  $(if $(filter pme_lane,$(LIBERTY_CHECK_LEVELS)),$(LIBERTY_CHECK_LANE_SS) $(LIBERTY_CHECK_LANE_FF) $(LANE_VIEWS_SDC)) \
+  $(if $(filter pme_top,$(LIBERTY_CHECK_LEVELS)),$(LIBERTY_CHECK_TOP_SS) $(LIBERTY_CHECK_TOP_FF) $(TOP_VIEWS_SDC) \
+    $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)) \
+  $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) scripts/liberty_check.py scripts/liberty_check.tcl
+
+# Level, corner, view and SDC of one run
+liberty_check_run = $(LIBERTY_CHECK_ENV) $(PYTHON) scripts/liberty_check.py --level $(1) --corner $(2) \
+  --liberty $(3) --sdc $(4) --lane-netlist $(FLAT_LANE_NETLIST) --lane-spef $(FLAT_LANE_SPEF) \
+  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) --tolerance $(LIBERTY_CHECK_TOLERANCE) \
+  --threads $(LIBERTY_CHECK_THREADS) --sta $(STA) --work $(LIBERTY_CHECK_DIR)/$(1)_$(2) > /dev/null || status=1;
+
+LIBERTY_CHECK_RUNS = \
+  $(if $(filter pme_lane,$(LIBERTY_CHECK_LEVELS)), \
+    $(call liberty_check_run,pme_lane,SS,$(LIBERTY_CHECK_LANE_SS),$(LANE_VIEWS_SDC)) \
+    $(call liberty_check_run,pme_lane,FF,$(LIBERTY_CHECK_LANE_FF),$(LANE_VIEWS_SDC))) \
+  $(if $(filter pme_top,$(LIBERTY_CHECK_LEVELS)), \
+    $(call liberty_check_run,pme_top,SS,$(LIBERTY_CHECK_TOP_SS),$(TOP_VIEWS_SDC)) \
+    $(call liberty_check_run,pme_top,FF,$(LIBERTY_CHECK_TOP_FF),$(TOP_VIEWS_SDC)))
+
+liberty-check: $(LIBERTY_CHECK_INPUTS)
+	@status=0; \
+	$(LIBERTY_CHECK_RUNS) \
+	for run in $(foreach level,$(LIBERTY_CHECK_LEVELS),$(level)_SS $(level)_FF); do \
+	  cat $(LIBERTY_CHECK_DIR)/$$run/report.txt 2>/dev/null || echo "LIBERTY CHECK $$run FAIL: no report"; echo; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Hand-off folder
+# -----------------------------------------------------------------------------
+# Everything comes from the routed levels, the lane's views too. The checks
+# run again on every hand-off and may fail, since a design that is not signed
+# off is handed over from its best run. Their reports must exist and be newer
+# than the netlists and parasitics, and the manifest gives each verdict.
+HANDOFF_DIR        ?= $(BUILD)/handoff
+HANDOFF_RUN        ?=
+HANDOFF_LANE_RUN   ?= $(HANDOFF_RUN)
+HANDOFF_TOP_RUN    ?= $(HANDOFF_RUN)
+
+HANDOFF_FLAT_REPORTS ?= $(addprefix $(FLAT_BUILD)/,flat_summary.txt budget_report.txt clock_arrival_ss.txt \
+                          clock_arrival_ff.txt lane_clock_arrival_ss.txt lane_clock_arrival_ff.txt \
+                          flat_timing_func_ss.txt flat_timing_func_ff.txt flat_timing_shift_ss.txt \
+                          flat_timing_shift_ff.txt)
+
+# Destination in the folder, then source
+handoff_level = \
+  $(1)/$(1).gds=$(2)/6_final.gds \
+  $(1)/$(1).lef=$(3)/$(1).lef \
+  $(foreach corner,ss tt ff,$(1)/$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib) \
+  $(1)/$(1).v=$(2)/6_final.v \
+  $(foreach corner,ss tt ff,$(1)/$(1)_$(corner).spef=$(2)/6_final.spef) \
+  $(foreach mode,func shift common budgets,$(1)/sdc/$(1)_$(mode).sdc=constraints/$(1)_$(mode).sdc)
+
+HANDOFF_FILES = $(call handoff_level,pme_lane,$(LANE_BUILD),$(LANE_BUILD)) \
+                $(call handoff_level,pme_top,$(TOP_BUILD),$(TOP_VIEW_DIR))
+
+HANDOFF_REPORTS = $(foreach report,$(HANDOFF_FLAT_REPORTS),reports/$(notdir $(report))=$(report)) \
+                  $(foreach run,pme_lane_SS pme_lane_FF pme_top_SS pme_top_FF, \
+                    reports/liberty_check_$(run).txt=$(LIBERTY_CHECK_DIR)/$(run)/report.txt)
+
+HANDOFF_JUDGED = $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
+
+HANDOFF_NOTES = \
+  --note "Each level's SS, TT and FF parasitics are one extraction, because the kit has one RC rule set." \
+  --note "The SDCs source /opt/signoff/sdc.tcl of the sign-off installation, which is not handed over," \
+  --note "for at_mean_arrival, which counts each port budget from the registers' mean clock arrival." \
+  --note "The Liberty views carry the late clock to output only, and the Liberty check lists the early one."
+
+handoff:
+	@test -n "$(HANDOFF_LANE_RUN)" -a -n "$(HANDOFF_TOP_RUN)" || \
+	  { echo "handoff: name the run that made the layouts, e.g. make handoff HANDOFF_RUN=T22"; exit 1; }
+	$(MAKE) LANE_VIEW_STAGE=6_final handoff-views
+	-$(MAKE) LANE_VIEW_STAGE=6_final flat-timing
+	-$(MAKE) LANE_VIEW_STAGE=6_final budget-report
+	-$(MAKE) LANE_VIEW_STAGE=6_final liberty-check
+	$(MAKE) LANE_VIEW_STAGE=6_final handoff-collect
+
+handoff-views: $(filter-out constraints/%,$(foreach entry,$(HANDOFF_FILES),$(lastword $(subst =, ,$(entry)))))
+
+handoff-collect:
+	@$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --lane-run "$(HANDOFF_LANE_RUN)" \
+	  --top-run "$(HANDOFF_TOP_RUN)" $(addprefix --file ,$(HANDOFF_FILES)) $(addprefix --report ,$(HANDOFF_REPORTS)) \
+	  --newer-than $(HANDOFF_JUDGED) $(HANDOFF_NOTES) > /dev/null
+	@echo "hand-off in $(HANDOFF_DIR), manifest $(HANDOFF_DIR)/MANIFEST.txt"
