@@ -188,9 +188,22 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flo
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
 	  -log $(TOP_BUILD)/logs/5_4_eco.log flow/common/eco.tcl
 
+# A third round takes the last setup misses into the ingress clock gates
+# and the nets that the second round's route left in violation (13, run T23).
+$(TOP_BUILD)/5_4_eco.spef: $(TOP_BUILD)/5_4_eco.odb flow/common/extract.tcl
+	$(TOP_ROUTE_ENV) EXTRACT_STAGE=5_4_eco $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+	  -log $(TOP_BUILD)/logs/5_4_extract.log flow/common/extract.tcl
+
+$(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef flow/common/eco.tcl \
+                          flow/common/legalize.tcl flow/common/hold.tcl flow/top/eco_repair.tcl $(TOP_FLOW_SDC)
+	CORNERS="SS FF" $(TOP_ROUTE_ENV) ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco ECO_SLEW_MARGIN=0 ECO_REROUTE_ALL=0 \
+	  ECO_SLEW_AFTER_HOLD=1 \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+	  -log $(TOP_BUILD)/logs/5_5_eco.log flow/common/eco.tcl
+
 # Fill, netlist, DEF and parasitics come from one session
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco.odb flow/common/finish.tcl
-	$(TOP_ROUTE_ENV) FINISH_SOURCE=5_4_eco $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_eco.odb flow/common/finish.tcl
+	$(TOP_ROUTE_ENV) FINISH_SOURCE=5_5_eco $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
 	  -log $(TOP_BUILD)/logs/6_final.log flow/common/finish.tcl
 
 $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb

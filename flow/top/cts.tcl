@@ -286,28 +286,6 @@ insert_buffer \
 set hub [[[[[lindex $lane_buffers 0] findITerm A] getNet] getFirstOutput] getInst]
 estimate_parasitics -placement
 
-# The lane is timed with a BUFx4 on its clock pin and an ideal edge at that
-# buffer's input. Driven by the BUFx12f alone, the lane's tree ran 5 ps
-# faster than alone at SS and 3.5 ps slower at FF (run T22), so a BUFx4
-# stands at each pin, fed by the BUFx12f beside it.
-foreach iterm $lane_pins {
-  lassign [pin_location $iterm] pin_x pin_y
-  set box [[$iterm getInst] getBBox]
-  if { $pin_x > ([$box xMin] + [$box xMax]) / 2.0 / $dbu } {
-    set buffer_x [expr { $pin_x + 0.6 }]
-  } else {
-    set buffer_x [expr { $pin_x - 0.6 }]
-  }
-  set name clkpin_[[$iterm getInst] getName]
-  insert_buffer \
-    -buffer_cell BUFx4_ASAP7_75t_$primary_vt \
-    -load_pins   [sta::find_pin [$iterm getName]] \
-    -location    [list $buffer_x $pin_y] \
-    -buffer_name $name \
-    -net_name    ${name}_net
-}
-estimate_parasitics -placement
-
 # The hub lies half the die away from the clock pin
 repair_clock_nets
 join_fences $block
