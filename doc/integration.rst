@@ -2,39 +2,57 @@
 Pachanga-PME Integration Notes
 ===============================
 
-Pachanga-PME is delivered as one hard block, ``pme_top``, about 258 x 334 um, with the four hardened lane
-partitions placed inside it. It sits behind the TCP reassembly stage, takes segment beats at its north edge
-and hands candidates to the verifier at its south edge, and the chip's packet-buffer read bus passes through
-it from north to south. Its behaviour at the ports is specified in the Pachanga-PME Interface
-Specification, and its floorplan and clocking in the Pachanga-PME Plan.
+Pachanga-PME is delivered as one hard block, ``pme_top``, with an outline of 238.248 x 361.260 um
+(86,069.5 um²) that holds the spine and four placements of the hardened lane partition ``pme_lane``
+(104.004 x 177.390 um). It sits behind the TCP reassembly stage, takes segment beats at its north edge and
+hands candidates to the verifier at its south edge, and the chip's packet-buffer read bus passes through it
+from north to south. Its behaviour at the ports is specified in the Pachanga-PME Interface Specification,
+and its floorplan and clocking in the Pachanga-PME Plan.
 
 
 1. Views
 ========
 
-The make flow builds every view from the checkout. The views handed over are listed below.
+``make handoff`` builds every view from the checkout into ``build/handoff/``. The views handed over are
+listed below.
 
-=============  =====================================================================================
-View           Content
-=============  =====================================================================================
-GDS            Full layout of ``pme_top`` with the lanes and macros merged
-LEF            Abstract with outline, pins, routing blockage on M1 to M7 and the M8 and M9 supply pins
-Liberty        Timing model of ``pme_top``, one file per corner (SS 0.63 V 100 C, FF 0.77 V 0 C)
-Netlist        Hierarchical Verilog netlist of both levels, with scan
-SPEF           Extracted parasitics of both levels, one file per corner
-SDC            One file per mode (func, shift), with the clocks, port budgets and exceptions
-Reports        Lane port budgets and the clock skew and latency at every level
-=============  =====================================================================================
+=========  ============================  ===========================================================
+View       Files                         Content
+=========  ============================  ===========================================================
+GDS        ``6_final.gds``, both levels  Layout of each level, the top with the lanes and macros
+                                         merged
+LEF        ``pme_top.lef``,              Outline, pins and routing blockage, for the top M1 to M7
+           ``pme_lane.lef``              with its M8 and M9 supply pins, for the lane M1 to M5
+Liberty    ``pme_top_{ss,tt,ff}.lib``,   Timing model of each level at SS (0.63 V, 100 C), TT
+           ``pme_lane_{ss,tt,ff}.lib``   (0.70 V, 25 C) and FF (0.77 V, 0 C)
+Netlist    ``6_final.v``, both levels    Final Verilog netlist of each level, with the scan chains
+SPEF       One file a level and corner   Extracted parasitics of both levels at SS, TT and FF
+SDC        One file a level and mode     Clocks, port budgets, case analysis and exceptions of the
+                                         ``func`` and ``shift`` modes
+Reports    Flat timing, budgets          Clock skew and insertion of both levels flat at SS and FF,
+                                         and the port budgets with the measured clock arrivals
+Manifest   One file                      Size, checksum, run and commit of every file above
+=========  ============================  ===========================================================
 
 
 2. Clocks and Resets
 ====================
 
-``clk`` enters at the north edge at the spine and runs at 1.125 GHz. The engine's own tree reaches its
-sinks 414 to 502 ps after the pin at SS (run T01, an estimate until the top is routed), within the 600 ps
-insertion limit. The chip's tree drives the ``clk`` pin like one sink with that insertion delay, and the
-Liberty view carries the internal latency of every port. ``reg_clk`` enters at the south edge, runs at
-100 MHz and needs no phase relation to ``clk``. In shift mode both pins are driven at 100 MHz.
+``clk`` enters at the north edge at the spine and runs at 1.125 GHz. Flat timing of both levels with
+extracted parasitics (run T21 on lane run L09) puts every core flip-flop and macro clock pin at most
+520.4 ps after the pin at SS, all within 84.2 ps, and at most 322.0 ps after it at FF, within 64.1 ps. The
+limits are 600 ps of insertion delay and 100 ps of skew. The budget report gives the mean clock arrival at
+the engine's port registers at SS and FF.
+
+The port budgets of section 3 count from that mean arrival. The chip's tree must therefore drive the
+``clk`` pin like one sink whose insertion delay is the engine's mean port register arrival, so that the
+chip's registers on the far side of each port are clocked together with the engine's own. A tree that
+balances the pin as a plain sink clocks the chip's registers over 400 ps early at SS, which no budget of
+section 3 allows. The Liberty views carry the internal latency in every arc.
+
+``reg_clk`` enters at the south edge, runs at 100 MHz and needs no phase relation to ``clk``. Its budgets
+count from the mean arrival at the ``reg_clk`` port registers in the same way. In shift mode both pins are
+driven at 100 MHz.
 
 ``rst_n`` and ``reg_rst_n`` are active low and may be asserted and released at any time. The engine
 synchronizes each in its own domain. Their minimum lengths, 8 ``clk`` cycles and 4 ``reg_clk`` cycles, and
@@ -45,8 +63,9 @@ synchronizers are bypassed, so the tester controls reset timing directly.
 3. Port Budgets
 ===============
 
-The budgets below are the external delays at the ``pme_top`` pins, relative to the ideal clock at its clock
-pin, in functional mode. Each applies to inputs and to outputs alike.
+The budgets below are the external delays at the ``pme_top`` pins in functional mode, counted from the
+mean clock arrival at the engine's port registers on the same clock. Each applies to inputs and to outputs
+alike, and every minimum is 0.
 
 =================  ====================================================  ==========  =========
 Interface          Ports                                                 Clock       Budget
@@ -54,13 +73,16 @@ Interface          Ports                                                 Clock  
 Segment ingress    ``in_*``                                              clk         400 ps
 Passing bus        ``pbuf_in``, ``pbuf_out``                             clk         445 ps
 Candidates         ``cand_valid``, ``cand_ready``, ``cand_data``         clk         355 ps
+Scan data          ``scan_in[18:0]``, ``scan_out[18:0]``                 clk         355.2 ps
 Register port      ``reg_*``                                             reg_clk     4 ns
+Scan data          ``scan_in[19]``, ``scan_out[19]``                     reg_clk     4 ns
 =================  ====================================================  ==========  =========
 
-In shift mode every port, scan ports included, has 40% of the 10 ns period on each side. Every input is
-assumed driven by a ``BUFx4_ASAP7_75t_R`` and every output to carry 4 fF. ``rst_n``, ``reg_rst_n``,
-``scan_en`` and ``test_mode`` have no functional budget. The resets are bounded inside the engine as the
-Pachanga-PME Plan, section 6.3, states, and the test inputs are held constant in each mode.
+The scan data ports keep in functional mode the 40% of the period that they have in shift mode. In shift
+mode every port, scan ports included, has 40% of the 10 ns period on each side. Every input is assumed
+driven by a ``BUFx4_ASAP7_75t_R`` and every output to carry 4 fF. ``rst_n``, ``reg_rst_n``, ``scan_en``
+and ``test_mode`` have no functional budget. The resets are bounded inside the engine as the Pachanga-PME
+Plan, section 6.3, states, and the test inputs are held constant in each mode.
 
 
 4. Feeder, Verifier and Host
@@ -88,7 +110,8 @@ The engine's supply pins are VDD and VSS on its M9 mesh, which the chip connects
 static IR limit of 3% per rail covers the engine from those pins down, 1% within each lane and 2% at the
 top, so the chip's own drop above the M9 pins is outside it. The macro power is taken as 4 mW per
 ``fakeram_256x128`` and 2 mW per ``fakeregfile_128x64``, 82 mW for the 25 macros. The logic power comes from
-the activity of the sustained workload run and is reported with the sign-off results.
+the activity of the sustained workload run, and the top's drop counts each lane at the power of the lane's
+own sign-off run. Both are reported with the sign-off results.
 
 
 6. Passing Bus
@@ -98,7 +121,7 @@ the activity of the sustained workload run and is reported with the sign-off res
 north edge and one near the south edge, with no reset or enable. The chip's driver may use 445 ps of the
 period before ``pbuf_in``, and its receiver 445 ps after ``pbuf_out``, so a path through the engine costs
 two cycles and no more of either neighbor's budget. The ``pbuf_in`` pins lie on the north edge and the
-``pbuf_out`` pins on the south edge.
+``pbuf_out`` pins on the south edge, a bit leaving below where it enters.
 
 
 7. Scan

@@ -132,6 +132,9 @@ Lane total                                                    9,863
 Lane core at 54% utilization                                  18,264
 ===================================  ========  =============  ============
 
+The placed lane came to 23,311 cells at 52.3% utilization (run R02), and section 5.1 derives the outline
+from it.
+
 The spine's flip-flops on ``clk`` are estimated below from the widths of its registers.
 
 ===================================================  ==============
@@ -157,16 +160,46 @@ about 111,000 cells, 4 x 24,000 in the lanes and 15,000 at the top.
 5. Floorplan
 ============
 
+The routed lane and the routed top are shown below side by side.
+
+.. |lane_route| image:: images/lane_route.png
+   :width: 131px
+
+.. |top_route| image:: images/top_route.png
+   :width: 300px
+
+==================================  ==================================
+|lane_route|                        |top_route|
+Routed lane (run L11)               Routed top (run T21)
+==================================  ==================================
+
 5.1 Lane outline
 ----------------
 
-The lane outline is about 114 x 160 um (18,240 um², 54.1% utilization), shown here in the base orientation
-of ``u_lane1`` with its pins on the west edge. The width holds the row of four tables, 4 x 16.72 um, and
-two 18 um logic channels, 102.9 um, with 11.1 um left for 4 um margins at the west and east edges and
-3.1 um between the two pairs. The height holds the 84 um tables 2 um below the north edge, a 4 um keep-out
-under them, and the 70 um logic region in the south. The outline is rounded to whole row pairs (0.54 um) in
-height, so that the mirrored placements keep VDD and VSS rails where the top rows expect them, and to whole
-sites (0.054 um) in width.
+The lane outline is 104.004 x 177.390 um (18,449.3 um²), drawn here in the base orientation of ``u_lane1``
+with its pins on the west edge. The width holds the row of four tables in two facing pairs, with an 18 um
+logic channel inside each pair, and a margin of ten sites at the west and east edges. The pairs stand back
+to back. The height holds a whole number of macro steps of eight rows (2.16 um), because a macro origin
+must lie on the row grid and on the M4 track grid (0.048 um) for its pins to land on tracks. The core keeps
+one row at the north and south edges, where the rails' vias to M5 would otherwise leave the die. The sizes
+are derived below.
+
+=================  ============  ===================================================================
+Item               Size          Derivation
+=================  ============  ===================================================================
+Table row          102.924 um    4 x 16.72 um and 2 x 18 um, each pair rounded up to whole sites
+Lane width         104.004 um    Table row and two margins of 0.54 um
+Core height        176.850 um    655 rows of 0.27 um, with 655 + 1 rows = 82 macro steps
+Lane height        177.390 um    Core and one row at the north and south edges
+Table region       84.24 um      312 rows from y = 92.88 um to the north edge of the core
+Logic region       92.61 um      From the south edge of the core to the tables
+Core area          18,202.1 um²  102.924 x 176.850 um
+Macro area         6,179.7 um²   Four tables of 1,404.5 um² and two join ways of 280.9 um²
+=================  ============  ===================================================================
+
+The row count was chosen from the placed cell area at the 54% target with a 10% allowance for the clock
+tree and repair, and it has been fixed since RTL freeze (section 9). The placed lane uses 52.3% of the core
+(run R02) and the routed lane 54.80%, counting cells, macros and taps (run L09).
 
 The macros keep orientations R0 or MY, because their pins are M4 stubs on one vertical edge (west in R0)
 and they block M1 to M4. Their placement in ``u_lane1`` is listed below, from west to east.
@@ -183,11 +216,14 @@ Join way 1                R0           East of way 0, pins west, with the join l
 ========================  ===========  ==============================================================
 
 Each 18 um channel (1,512 um²) holds the hash, address, read data registers and tag compare of its two
-copies, about 500 um² of cells (an estimate). The southern region holds the port registers, beat FIFO and
-scan window at the west edge, the hit select, hit queue and join in the middle, and the counters near the
-status pins. The lane has about 300 pins, 185 for beats, 65 for candidates, 36 for status, 2 credits and 12
-for clock, reset and test. They are placed on M4 on the west edge along the logic region, where four tracks
-(0.192 um) per pin take about 58 um of its 70 um.
+copies, about 500 um² of cells (an estimate). The join ways stand one macro step above the south edge of
+the core, 12 um from its west edge, and face each other across a 14 um join channel. The logic region
+holds the port registers, beat FIFO and scan window at the west edge, the hit select, hit queue and join
+in the middle, and the counters near the status pins. The lane has 300 pins, 185 for beats, 65 for
+candidates, 36 for status, 2 credits and 12 for clock, reset and test. They are placed on M4 on the west
+edge along the logic region, between 1 um above the core and 1 um below the tables' halo (89.5 um). Every
+sixth track (0.288 um) carries a pin, with four empty tracks between the four groups (beats, clock, reset
+and test, status, candidates), so the pins take 86.7 um.
 
 5.2 Lane placements
 -------------------
@@ -210,19 +246,33 @@ vertical edge. The lane abstract and its timing are the same for all four placem
 5.3 Die and spine
 -----------------
 
-The die is about 258 x 334 um. Across it lie a 2 um margin, a west lane of 114 um, the 26 um spine, an east
-lane of 114 um and a 2 um margin. From south to north lie a 2 um margin, a south lane of 160 um, a 10 um
-channel, a north lane of 160 um and a 2 um margin. The spine is 26 x 330 um (8,580 um²). It holds about
-2,700 um² of cells and the queue macro, so its width is set by wiring rather than area. The north half of the
-spine carries about 760 vertical wires (the 544-bit passing bus, 184 ingress wires, clock, reset and test),
-against about 540 M5 and 400 M7 tracks in 26 um before power. Top-level wires that do not fit run on M6 and
-M7 over the lanes.
+The die is 238.248 x 361.260 um (86,069.5 um²). Its sizes are derived below from the lane outline, the
+spine and the channels, each channel being one macro step (2.16 um) wide.
+
+=================  =====================  ==========================================================
+Item               Size                   Derivation
+=================  =====================  ==========================================================
+Spine width        25.92 um               The multiple of 0.432 um (8 sites, 9 M5 tracks) nearest
+                                          26 um
+Die width          238.248 um             Two edge channels, two lanes of 104.004 um and the spine
+Die height         361.260 um             Two edge channels, two lanes of 177.390 um and the middle
+                                          channel
+Core               233.928 x 356.940 um   Die less one edge channel on each side
+Spine rows         23.76 x 356.940 um     440 sites between halos of 1.08 um to the lanes
+                                          (8,480.9 um²)
+=================  =====================  ==========================================================
+
+The spine rows hold 2,807 um² of cells (run T21) and the 281 um² queue macro, about 36% of their area, so
+the spine's width is set by wiring rather than area. The north half of the spine carries about 760
+vertical wires (the 544-bit passing bus, 184 ingress wires, clock, reset and test), against 540 M5 and 405
+M7 tracks in 25.92 um before power. Top-level wires that do not fit run on M6 and M7 over the lanes.
 
 The ingress registers and the first passing-bus stage lie near the north edge. The dispatch and candidate
 port registers, the slot buffers and the merge lie at mid-height beside the lane pins. The queue macro
-(R0 or MY, pins toward the spine's centre line), the output stage, the second passing-bus stage and the
-``reg_clk`` logic lie near the south edge. Every channel, between lanes and between a lane and the die
-edge, is plain and at most 12 um.
+(R0, pins toward the spine's centre line), the output stage, the second passing-bus stage and the
+``reg_clk`` logic lie near the south edge. Rows stand only in the spine, so every channel, between lanes
+and between a lane and the die edge, is plain. The routed channels measure 2.136 to 2.202 um with no cell
+in them (run T21), against the 12 um limit.
 
 The top pins are placed by interface as listed below.
 
@@ -266,47 +316,64 @@ the write clock of either way in one cycle.
 The lane budget was first set at 200 ps. The lane's own tree (run C01) came out at a mean of 310 ps,
 because its 30 clock gates form a branch of their own that the tree builder balances with about 70 ps of
 delay buffers, so the budget is set to the built tree. The top's share stays as planned, and the spine
-registers move later with the lanes. The budget at SS is listed below.
+registers move later with the lanes. The budget at SS and the measured latencies are listed below.
 
-==========================================  ==================  =====================================
-Segment                                     Budget at SS        Basis
-==========================================  ==================  =====================================
-Clock pin to each lane ``clk`` pin          170 ps, +/- 15 ps   Top tree
-Lane pin to lane sinks                      310 ps, +/- 45 ps   Lane tree, run C01
-Lane sinks from the clock pin               420 to 540 ps       Sum of the two rows above
-Spine sinks from the clock pin              440 to 520 ps       Top tree, matched to the lane mean
-All core sinks, spread                      100 ps at most      Limit 100 ps
-Insertion delay                             540 ps at most      Limit 600 ps, 60 ps margin
-==========================================  ==================  =====================================
+==================================  =====================  ==========================================  ==========
+Segment                             Budget at SS           Measured                                    Run
+==================================  =====================  ==========================================  ==========
+Clock pin to each lane ``clk`` pin  170 ps, +/- 15 ps      180.4 to 186.2 ps at global routing, SS     T17
+Lane pin to lane sinks              310 ps, +/- 45 ps      253.9 to 327.9 ps at the tree stage, SS     L08, L09
+Lane sinks in each placement        Lane alone, +/- 5 ps   -4.2 to -2.9 ps at SS, +3.9 to +4.3 ps at   T21
+                                                           FF against the lane alone, flat
+All core sinks, spread              100 ps at most         84.2 ps at SS, 64.1 ps at FF, flat          T21
+Insertion delay                     540 ps at most         520.4 ps at SS, 322.0 ps at FF, flat        T21
+==================================  =====================  ==========================================  ==========
 
-The lane's spread of 65 ps (C01) leaves little of the 100 ps skew limit for the top, so the spine
-registers are placed at the lane mean and the four lane pins are matched to within a few picoseconds.
-The routed lane (run L05) has a mean of 298 ps and a spread of 74 ps at its tree stage, and its extracted
-view gives clock tree paths of 207 to 287 ps from the pin, without the driving buffer. The flat timing
-check measures the spread over every core flip-flop and macro clock pin of both levels.
+The lane's tree spreads over 74.0 ps at its tree stage, more than the planned +/- 45 ps (L09 kept the tree
+of L08). The top therefore sets the middle of the spine's range on that of the lanes rather than their means
+(runs T02 to T10), and matches the four lane pins to within a few picoseconds, 6.5 ps after four delay
+buffers at global routing in run T20, whose tree T21 keeps. Flat timing of both levels with extracted
+parasitics (``make flat-timing``) measures the spread over every core flip-flop and macro clock pin of
+both levels, and each lane's latency in its placement against the lane alone. Its budget report gives the
+mean arrival at the top's port registers, with which the chip balances its tree (Pachanga-PME Integration
+Notes, section 2).
 
 The ``reg_clk`` tree enters at the south edge and serves only the register side of the register port.
 
 6.2 Lane port budgets
 ---------------------
 
-Every lane port is budgeted against the lane's mean clock arrival, 310 ps after its ``clk`` pin at SS, so
-that the lane's own tree cancels. The budgets are the same for all four
-instances and are listed below.
+Every lane port is budgeted against the lane's mean clock arrival at its own registers, so that the lane's
+own tree cancels. The budgets are fractions of the period, the same for all four instances and in both
+modes, and are listed below with their values at 1.125 GHz.
 
-=========  ==================================================  ====================================================
-Ports      Setup                                               Hold
-=========  ==================================================  ====================================================
-Inputs     50% of the period (444 ps) outside the lane         Earliest arrival at FF that any of the four
-                                                               placements gives
-Outputs    50% of the period (444 ps) outside the lane         Earliest capture at FF that any of the four
-                                                               placements gives
-=========  ==================================================  ====================================================
+=====================================================  ======================  ======================  =====
+Ports                                                  Outside the lane        Inside the lane         Min
+=====================================================  ======================  ======================  =====
+``beat_*``, ``cand_*``, ``stat_*``, ``rst_n``          50% (444 ps)            50% (444 ps)            0
+``scan_in``, ``scan_out``                              70% (621.6 ps)          30% (266.4 ps)          0
+=====================================================  ======================  ======================  =====
 
-Both sides of the edge are registers placed next to it, so each half of the period holds only a
-clock-to-output or setup time and a short wire. The hold figures are taken from flat timing of the placed
-top and entered once for all four instances. Flat timing across both levels with extracted parasitics at SS
-and FF confirms the budgets.
+Both sides of a functional port are registers placed next to the edge, so each half of the period holds
+only a clock-to-output or setup time and a short wire. A lane's scan chain instead runs to a chip scan port
+with no register between. The chip's scan ports take 40% of the period in every mode (355.2 ps in
+functional mode, 4,000 ps in shift mode), and the top's wire from a chip port to a lane pin may take up to
+30%, which leaves the lane 30% for its first and last scan hops. In shift mode the same fractions apply to
+the 10 ns period. A lane share of 20% was tried first (run L10). With 5% OCV on both the lane's mean clock
+arrival and the chain head's own clock, it left a chain head 26.5 ps between its setup and hold limits at
+SS, and hold repair found no delay cell that fitted. A minimum of 0 counts hold from the lane's mean clock arrival itself. The
+spine port registers are clocked within the port window of that mean, and their clock-to-output at FF
+covers the offset.
+
+Inputs are driven by an ``SDFHx1_ASAP7_75t_R`` and the clock pin by a ``BUFx4_ASAP7_75t_R``. Outputs carry
+4 fF for setup and 0.7 fF for hold, a spine cell at the halo's edge (0.5 fF of pin and 1 um of wire), which
+gives the earliest output arrival.
+
+Flat timing of run T21 on lane run L09 measures the budgets in every placement. The functional ports take
+at most 193.7 ps outside the lane at SS, but 17 ``stat_data`` outputs of ``u_lane3`` reach their minimum at
+-0.8 to -2.2 ps at FF. The scan inputs take up to 571.7 ps outside the lane and the scan outputs up to
+484.4 ps at SS. T21 judged them against half the period, and they lie within the 621.6 ps of the split
+above. L09 was built before the split and the 0.7 fF minimum load.
 
 6.3 Crossings and exceptions
 ----------------------------
@@ -328,6 +395,11 @@ The timing exceptions are listed below. No other exception is planned.
 | their synchronizers            |                                        | its own synchronizer.                        |
 +--------------------------------+----------------------------------------+----------------------------------------------+
 
+The implementation SDC of each level also leaves ``scan_en`` and ``test_mode`` free, so that placement and
+repair see the shift paths, and bounds them by a ``set_max_delay`` of 6 ns. They change only in shift mode,
+where the 10 ns period less the 40% port budget is left to them. Sign-off holds both by case analysis in
+each mode.
+
 
 7. Power
 ========
@@ -345,7 +417,9 @@ Top      2%     12.6 mV           Queue at 2 mW and the current of all four lane
 =======  =====  ================  ==============================================================
 
 The macro figures are the specified values. The power of the logic is taken from the activity of the
-sustained workload run of the testbench.
+sustained workload run of the testbench. The top's sign-off run counts each lane at the power of the lane's
+own sign-off run, so the lane's run must have ended, and passed, before the top's starts. In run T21 that
+came to 72.7 mA per lane, from lane run L09.
 
 The sign-off command's drop solver gives each lane its whole current at one node, joined to the nearest
 point of each of the lane's 19 M5 strap pins on its centre row, so that most of the lane's current crosses
@@ -368,12 +442,12 @@ Spine      ``clk``      3       1,277 to 1,279                 16 to 18
 Spine      ``reg_clk``  1       85                             19
 =========  ===========  ======  =============================  ==========================
 
-The counts are those of the first placements (runs R02 and R05). The lane has 4,594 flip-flops and leaves
-about 12% margin under the limit. The spine has 3,835 flip-flops on ``clk``, fewer than the estimate of
-section 4 because each lane's first candidate slot is its port register, so the three ``clk`` chains are
-within 21 flip-flops of the limit. Any flip-flop added to the spine at or after RTL freeze needs a fourth
-``clk`` chain, which the 20 scan ports do not have, so the spine register count must not grow. No chain ends
-on the first stage of a synchronizer.
+The counts are those of runs L09 and T21, the same as in the first placements (runs R02 and R05). The lane
+has 4,594 flip-flops and leaves about 12% margin under the limit. The spine has 3,835 flip-flops on
+``clk``, fewer than the estimate of section 4 because each lane's first candidate slot is its port
+register, so the three ``clk`` chains are within 21 flip-flops of the limit. Any flip-flop added to the
+spine at or after RTL freeze needs a fourth ``clk`` chain, which the 20 scan ports do not have, so the spine
+register count must not grow. No chain ends on the first stage of a synchronizer.
 
 Clock gates are ``ICGx1`` cells behind the ``pme_clock_gate`` wrapper, with ``SE`` driven by ``scan_en``,
 and they serve only wide registers that load rarely. The passing bus has none. The macro enables and the
@@ -383,21 +457,15 @@ reset synchronizers in test modes are specified in the Pachanga-PME Interface Sp
 9. RTL Freeze
 =============
 
-The RTL is frozen from this revision. The first pass through clock trees and routing called for no RTL
-change; the one unread lane input (``beat_last``) is kept so that every lane receives one beat format, and
-is listed as allowed in the lane's sign-off configuration. A later RTL change needs a reason from a
-report, a review finding or a failing test.
+The RTL was frozen after the first pass through clock trees and routing, which called for no RTL change.
+The one unread lane input (``beat_last``) is kept so that every lane receives one beat format, and is
+listed as allowed in the lane's sign-off configuration. A later RTL change needs a reason from a report, a
+review finding or a failing test. One has followed, in the join's victim rule, where the allocation
+stamps now count per set instead of from a lane-wide count (Pachanga-PME Design Review, finding S5, with
+the directed case ``victimorder``). It removes the six flip-flops of that count from each lane.
 
-The outlines at freeze are listed below. They are set by the lane's placed utilization of 52.3%, which
-the flow's tree and repair cells bring to about 54%.
-
-================  ==========================  ===============
-Item              Outline                     Area
-================  ==========================  ===============
-Lane outline      104.004 um x 177.390 um     18,449.3 um2
-Die outline       238.248 um x 361.260 um     86,069.5 um2
-================  ==========================  ===============
-
-The lane is taller and narrower than the 114 um x 160 um of section 5, because its height holds the 84 um
-tables with their keep-out above the logic, and the die follows from two lanes, the spine and the channels
-on each axis.
+The outlines of sections 5.1 and 5.3 were fixed at freeze. The flow takes them as set values
+(``DIE_WIDTH_UM`` and ``DIE_HEIGHT_UM`` of each level), so an RTL change cannot move them. The lane
+floorplan stops if the table row does not fill the width or the height is not a whole number of macro
+steps with its two edge rows, and the top floorplan stops if the lanes, spine and channels do not fill the
+die.

@@ -10,51 +10,54 @@ four table macros and a two-way offset join.
 
 <img src="doc/images/top_route.png" alt="Routed top level: four lanes around the spine" width="300">
 
-*Routed top level (run T21), written by `make top-route-image` from the final database: the four lane
-outlines under the top's M7 straps, and the spine's routing on M2 to M7 with the passing-bus fences at
-both ends.*
+*Routed top level (run T21, on the RTL before the per-set stamps), written by `make top-route-image` from
+the final database: the four lane outlines under the top's M7 straps, and the spine's routing on M2 to M7
+with the passing-bus fences at both ends.*
 
 ## Status
 
-The RTL is frozen (doc/plan.rst, section 9): lane outline 104.004 x 177.390 um, die outline
-238.248 x 361.260 um, 86,069.5 um2. Both levels are routed and streamed to GDS. The lane (run L09) is
-**signed off at its level** (SIGNOFF PASS). The top (run T21) ends SIGNOFF OPEN: it meets setup (+35.1 ps), hold
-(+2.9 ps), slew, clock slew, port buffers, DRC, LVS and the function checks at sign-off. Its one open sign-off item is static IR drop: the command's solver gives each lane its
-whole current at one node on the lane's centre row and reads 4.4%, which this project lists as a tool
-limitation (`tool:` row in `signoff/pending`); the own check `make ir-spread`, with each lane's current
-spread along its supply straps, stands in for it and reads 0.971% on VDD and 0.853% on VSS. Flat timing of both levels meets setup, hold, skew,
-insertion and the lanes' latency in every placement, and misses the lane port budgets on the lanes' scan
-ports and on 17 status outputs of one lane at FF (by up to 2.2 ps). The design is **not signed off**; every
-miss stands in `signoff/pending` with its figure.
+The RTL is frozen (doc/plan.rst, section 9) with one change after freeze: the join orders the two records
+of a set by stamps of that set alone (doc/interface.rst, section 3.4), since a lane-wide count evicted the
+newer record once it wrapped. The floorplans take the frozen outlines as fixed values: lane
+104.004 x 177.390 um, die 238.248 x 361.260 um (86,069.5 um2).
 
-The figures come from runs L09 and T21 and their sign-off runs, on the flow scripts of the commit that
-holds this README, except the function figures, which come from run F01 on the RTL of commit 155f299,
-which has not changed since. The testbench gained directed cases since F01, and the mutant figures come
-from the sign-off runs of L09 and T21.
+The lane is **signed off at its level** on the current RTL (run L11, SIGNOFF PASS, 28 checks). The top is
+**not signed off** on the current RTL: its last three runs (T22 to T24) fixed the flat-timing faults of
+skew and the lane output budgets, but the latest one left 183 route violations after its second ECO round
+and stopped in its third, so there is no clean routed top on these scripts. The top's last sign-off
+(run T21, SIGNOFF OPEN on static IR drop alone, a `tool:` row) is on the RTL before the per-set stamps.
+Flat timing has not passed on the current RTL. Every open item stands in `signoff/pending` with its
+figures and cause, and runs/r13_closure.rst records the runs. Release 1.0 has not been made.
+
+The lane figures come from run L11 and its sign-off run, and the function figures from run F03, all on
+the RTL and testbench of this commit. The top figures come from run T21 on the RTL of commit 976211b and
+are marked as such. Surviving mutants: one of 20 control mutants at the lane (`pme_lane_lookup.sv`, the
+skid's load enable, which is redundant, since the table output cannot change while the skid is valid);
+none at the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +17.5 ps setup at SS, extracted (sign-off slack, passed) | L09 |
-| Hold, lane | no violation at SS and FF | +2.8 ps worst at FF, extracted (sign-off slack, passed) | L09 |
-| Core clock, top | as above | +35.1 ps setup at SS, extracted (sign-off slack, passed); flat +8.9 ps | T21 |
-| Hold, top | no violation at SS and FF | +2.9 ps at FF (sign-off slack, passed); flat +2.9 ps | T21 |
-| Throughput | at least 144 Gb/s | 144.14 Gb/s | F01 |
-| Candidate latency without contention | at most 21 cycles | 18 cycles | F01 |
-| Coverage | 90% of lines and branches | 99.8% and 99.6% | F01 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 100% and 95%, top 100% and 95%; one control survivor at each level, whose only difference the specification leaves free | L09, T21 |
-| Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,202 after synthesis, 24,330 routed, 4 offsets | L09 |
-| Hold buffers | under 10% of cell area | lane 7.51%, top 6.81%, routed (`make check-targets`) | L09, T21 |
-| SLVT share | at most 25% of cells | lane 13.49%, top 9.73%, routed | L09, T21 |
-| Lane utilization | 54% | 54.80% routed | L09 |
-| Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them, routed | T21 |
-| Scan chains | at most 1,300 flops, no mixed clocks | lane 1,148 to 1,149, spine 1,277 to 1,279 and 85 | L09, T21 |
-| Scan shift | a pattern through every chain | 20 of 20 chains pass on both final netlists (`make scan-shift`) | L09, T21 |
-| Skew and insertion | 100 ps and 600 ps over both levels | flat, extracted: 84.2 ps and 520.4 ps at SS, 64.1 ps and 322.0 ps at FF (`make flat-timing`) | T21 |
-| Lane latency and port budgets in every placement | latency within 5 ps of the lane alone, ports within 444 ps | latency off by -4.2 to -2.9 ps at SS and 3.9 to 4.3 ps at FF (passed); scan ports up to 571.7 ps at SS, every other port at most 193.7 ps; minima down to -2.2 ps on u_lane3's stat_data at FF (failed) | T21 |
-| Slew | 320 ps signal, 60 ps clock | lane and top passed | L09, T21 |
-| DRC and LVS | no class of error beyond a stock block's | lane: DRC deck, LVS and routing passed; top: DRC deck (178 of 888 windows), LVS and routing passed | L09, T21 |
-| Static IR drop | 1% lane, 2% top | lane passed; top: the command reads 4.39% VDD and 4.31% VSS with each lane's current at one node (tool row); own check with the lanes' current along their straps 0.971% VDD and 0.853% VSS (`make ir-spread`, passed) | L09, T21 |
-| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (27 checks); top SIGNOFF OPEN, 28 checks passed, open: IR drop (`tool:` row) | L09, T21 |
+| Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +9.1 ps setup at SS, extracted (sign-off slack, passed) | L11 |
+| Hold, lane | no violation at SS and FF | +8.0 ps worst at FF, extracted (sign-off slack, passed) | L11 |
+| Core clock, top | as above | +35.1 ps at SS on the earlier RTL; not signed off on the current RTL (T23 -1.6 ps, T24 stopped) | T21, T23, T24 |
+| Hold, top | no violation at SS and FF | +2.9 ps at FF on the earlier RTL; not signed off on the current RTL | T21 |
+| Throughput | at least 144 Gb/s | 144.14 Gb/s | F03 |
+| Candidate latency without contention | at most 21 cycles | 18 cycles | F03 |
+| Coverage | 90% of lines and branches | lane 99.7% and 99.4%, top 99.8% and 99.6% | F03 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 100% and 95%, top 100% and 100% | F03 |
+| Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,404 after synthesis, 24,790 routed, 4 offsets | L11 |
+| Hold buffers | under 10% of cell area | lane 8.08% (`make check-targets`); top 7.99% in the flow's report | L11, T23 |
+| SLVT share | at most 25% of cells | lane 15.69%, routed | L11 |
+| Lane utilization | 54% | 55.0003% routed, 0.15 um2 over the check's 55% bound (open) | L11 |
+| Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them | T21 |
+| Scan chains | at most 1,300 flops, no mixed clocks | lane 1,147 in each of 4; spine 1,277 to 1,279 and 85 | L11, T21 |
+| Scan shift | a pattern through every chain | 20 of 20 chains on the earlier RTL's netlists; not run on the current RTL | T21 |
+| Skew and insertion | 100 ps and 600 ps over both levels | flat: 93.2 ps and 578.2 ps at SS, 58.4 ps and 347.5 ps at FF | T23 |
+| Lane latency and port budgets in every placement | latency within 5 ps of the lane alone; ports within their lane SDC budgets | budgets met in func and shift mode (T23); latency +18.0 ps at SS in T23 and -5.7 ps in T22 (failed) | T22, T23 |
+| Slew | 320 ps signal, 60 ps clock | lane passed | L11 |
+| DRC and LVS | no class of error beyond a stock block's | lane: DRC deck, LVS and routing passed | L11 |
+| Static IR drop | 1% lane, 2% top | lane passed; top: tool row, own check 0.971% VDD and 0.853% VSS on the earlier RTL | L11, T21 |
+| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (28 checks); top not signed off on the current RTL | L11 |
 
 ## Tools
 
@@ -79,7 +82,9 @@ and SLVT share, lane utilization, top channel widths), `make flat-timing` (both 
 SS and FF with extracted parasitics: skew, insertion, lane latency and port budgets in every placement),
 `make scan-shift` (a pattern through all 20 chains of the final netlists in Icarus) and `make ir-spread`
 (the top's static drop with each lane's current along its straps, from the top sign-off run's power). It
-takes hours and runs outside CI.
+takes hours and runs outside CI. `make handoff HANDOFF_RUN=NAME` then collects both levels' views (GDS,
+LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, flat-timing, budget and Liberty-check reports)
+into `build/handoff/` with a manifest; it has not yet been run end to end.
 
 ## Layout of the repository
 
