@@ -188,47 +188,70 @@ utl::info FLW 90 "[dict size $touched] nets rerouted after repair"
 # The incremental route stopped twice on an untouched scan flop's SE pin
 # with no access point (DRT-1231, run L11). The nets of that flop lose their
 # wires too, and the route is tried again.
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc           $reports/${eco_stage}_drc.rpt \
-      -droute_end_iter      $::env(ROUTE_ITERATIONS) \
-      -or_seed              1 \
-      -verbose              1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
+# An incremental round that ends with violations routes every signal net
+# again: the top's second round (run T24) left 183 shorts between its new
+# nets and the wires around them after 30 iterations, while the first
+# round's full route of the same placement ended clean in 8 minutes. Clock
+# nets keep their wires, as in a full round.
+set full_route [expr { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) }]
+for { set pass 1 } { 1 } { incr pass } {
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc           $reports/${eco_stage}_drc.rpt \
+        -droute_end_iter      $::env(ROUTE_ITERATIONS) \
+        -or_seed              1 \
+        -verbose              1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name] } {
+      error $message
+    }
+    set inst_name [regsub {/[^/]+$} $pin_name {}]
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst == "NULL" } {
+      error $message
+    }
+    utl::warn FLW 107 "no access point on $pin_name, its instance's nets routed again"
+    global_route -start_incremental
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] $net
+      }
+    }
+    global_route -end_incremental
+  }
+
+  set violations 0
+  if { [file exists $reports/${eco_stage}_drc.rpt] } {
+    set stream [open $reports/${eco_stage}_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+  }
+  if { $violations == 0 || $full_route } {
     break
   }
-  if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name] } {
-    error $message
-  }
-  set inst_name [regsub {/[^/]+$} $pin_name {}]
-  set inst [$block findInst $inst_name]
-  if { $inst == "NULL" } {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if { $inst == "NULL" } {
-    error $message
-  }
-  utl::warn FLW 107 "no access point on $pin_name, its instance's nets routed again"
+  utl::warn FLW 115 "$violations route violations after the incremental route, every signal net routed again"
+  set full_route 1
   global_route -start_incremental
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
       dict set touched [$net getName] $net
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   global_route -end_incremental
-}
-
-set violations 0
-if { [file exists $reports/${eco_stage}_drc.rpt] } {
-  set stream [open $reports/${eco_stage}_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $stream]]
-  close $stream
 }
 puts $report [format "nets_rerouted            %d" [dict size $touched]]
 puts $report [format "drc_violations           %d" $violations]
