@@ -115,14 +115,26 @@ LANE_VIEW_STAGE ?= 4_place
 LANE_VIEW_DB    := $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb
 LANE_VIEW_RUN    = VIEW_STAGE=$(LANE_VIEW_STAGE) $(LANE_OPENROAD)
 
+# The views write the stage that they came from, and are made again when it
+# is not the stage asked for: views of the placed lane, newer than the final
+# database, once passed for the routed lane's views (run L12).
+LANE_VIEW_STAMP := $(LANE_BUILD)/view_stage.txt
+LANE_VIEW_BUILT := $(shell cat $(LANE_VIEW_STAMP) 2>/dev/null)
+LANE_VIEW_FORCE := $(if $(filter $(LANE_VIEW_STAGE),$(LANE_VIEW_BUILT)),,lane-view-force)
+
+.PHONY: lane-view-force
+lane-view-force: ;
+
 $(LANE_BUILD)/pme_lane.lef $(LANE_BUILD)/pme_lane_%.lib: STAGE_SDC = $(LANE_VIEWS_SDC)
 
-$(LANE_BUILD)/pme_lane.lef: $(LANE_VIEW_DB) flow/common/abstract.tcl
+$(LANE_BUILD)/pme_lane.lef: $(LANE_VIEW_DB) $(LANE_VIEW_FORCE) flow/common/abstract.tcl
 	VIEW=lef $(LANE_VIEW_RUN) -log $(LANE_BUILD)/logs/abstract_lef.log flow/common/abstract.tcl
+	echo $(LANE_VIEW_STAGE) > $(LANE_VIEW_STAMP)
 
-$(LANE_BUILD)/pme_lane_%.lib: $(LANE_VIEW_DB) flow/common/abstract.tcl $(LANE_VIEWS_SDC)
+$(LANE_BUILD)/pme_lane_%.lib: $(LANE_VIEW_DB) $(LANE_VIEW_FORCE) flow/common/abstract.tcl $(LANE_VIEWS_SDC)
 	VIEW=lib CORNER=$(shell echo $* | tr a-z A-Z) $(LANE_VIEW_RUN) -log $(LANE_BUILD)/logs/abstract_$*.log \
 	  flow/common/abstract.tcl
+	echo $(LANE_VIEW_STAGE) > $(LANE_VIEW_STAMP)
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -21,43 +21,46 @@ of a set by stamps of that set alone (doc/interface.rst, section 3.4), since a l
 newer record once it wrapped. The floorplans take the frozen outlines as fixed values: lane
 104.004 x 177.390 um, die 238.248 x 361.260 um (86,069.5 um2).
 
-The lane is **signed off at its level** on the current RTL (run L11, SIGNOFF PASS, 28 checks). The top is
-**not signed off** on the current RTL: its last three runs (T22 to T24) fixed the flat-timing faults of
-skew and the lane output budgets, but the latest one left 183 route violations after its second ECO round
-and stopped in its third, so there is no clean routed top on these scripts. The top's last sign-off
-(run T21, SIGNOFF OPEN on static IR drop alone, a `tool:` row) is on the RTL before the per-set stamps.
-Flat timing has not passed on the current RTL. Every open item stands in `signoff/pending` with its
-figures and cause, and runs/r13_closure.rst records the runs. Release 1.0 has not been made.
+The lane is **signed off at its level** on the current RTL (run L12, SIGNOFF PASS, 28 checks), rebuilt
+from synthesis into an empty build folder with the same figures as run L11. The top is **not signed off**
+on the current RTL: runs T22 to T24 fixed the flat-timing faults of skew and the lane output budgets, but
+T24 left 183 route violations after its second ECO round. An incremental ECO route that ends with
+violations now routes every signal net again; run T25, the top on L12's views with that fallback, had a
+clean first ECO round and had not finished its second when these figures were written. The top's last
+sign-off (run T21, SIGNOFF OPEN on static IR drop alone, a `tool:` row) is on the RTL before the per-set
+stamps. Flat timing has not passed on the current RTL. Every open item stands in `signoff/pending` with
+its figures and cause, and runs/r13_closure.rst and runs/r14_rebuild.rst record the runs. Release 1.0 has
+not been made.
 
-The lane figures come from run L11 and its sign-off run, and the function figures from run F03, all on
-the RTL and testbench of this commit. The top figures come from run T21 on the RTL of commit 976211b and
-are marked as such. Surviving mutants: one of 20 control mutants at the lane (`pme_lane_lookup.sv`, the
-skid's load enable, which is redundant, since the table output cannot change while the skid is valid);
-none at the top.
+The lane figures come from run L12 and its sign-off run on commit 30fa49a, and the function figures from
+run F03, all on the RTL and testbench of this commit. The top figures come from run T21 on the RTL of
+commit 976211b and are marked as such. Surviving mutants: one of 20 control mutants at the lane
+(`pme_lane_lookup.sv`, the skid's load enable, which is redundant, since the table output cannot change
+while the skid is valid); none at the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +9.1 ps setup at SS, extracted (sign-off slack, passed) | L11 |
-| Hold, lane | no violation at SS and FF | +8.0 ps worst at FF, extracted (sign-off slack, passed) | L11 |
+| Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +9.1 ps setup at SS, extracted (sign-off slack, passed) | L12 |
+| Hold, lane | no violation at SS and FF | +8.0 ps worst at FF, extracted (sign-off slack, passed) | L12 |
 | Core clock, top | as above | +35.1 ps at SS on the earlier RTL; not signed off on the current RTL (T23 -1.6 ps, T24 stopped) | T21, T23, T24 |
 | Hold, top | no violation at SS and FF | +2.9 ps at FF on the earlier RTL; not signed off on the current RTL | T21 |
 | Throughput | at least 144 Gb/s | 144.14 Gb/s | F03 |
 | Candidate latency without contention | at most 21 cycles | 18 cycles | F03 |
 | Coverage | 90% of lines and branches | lane 99.7% and 99.4%, top 99.8% and 99.6% | F03 |
 | Mutants | 85% of 30, 70% of 20 in control | lane 100% and 95%, top 100% and 100% | F03 |
-| Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,404 after synthesis, 24,790 routed, 4 offsets | L11 |
-| Hold buffers | under 10% of cell area | lane 8.08% (`make check-targets`); top 7.99% in the flow's report | L11, T23 |
-| SLVT share | at most 25% of cells | lane 15.69%, routed | L11 |
-| Lane utilization | 54% | 55.0003% routed, 0.15 um2 over the check's 55% bound (open) | L11 |
+| Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,404 after synthesis, 24,790 routed, 4 offsets | L12 |
+| Hold buffers | under 10% of cell area | lane 8.08% (`make check-targets`); top 7.99% in the flow's report | L12, T23 |
+| SLVT share | at most 25% of cells | lane 15.69%, routed | L12 |
+| Lane utilization | 54% | 55.0003% routed, 0.15 um2 over the check's 55% bound (open) | L12 |
 | Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them | T21 |
-| Scan chains | at most 1,300 flops, no mixed clocks | lane 1,147 in each of 4; spine 1,277 to 1,279 and 85 | L11, T21 |
+| Scan chains | at most 1,300 flops, no mixed clocks | lane 1,147 in each of 4; spine 1,277 to 1,279 and 85 | L12, T21 |
 | Scan shift | a pattern through every chain | 20 of 20 chains on the earlier RTL's netlists; not run on the current RTL | T21 |
 | Skew and insertion | 100 ps and 600 ps over both levels | flat: 93.2 ps and 578.2 ps at SS, 58.4 ps and 347.5 ps at FF | T23 |
 | Lane latency and port budgets in every placement | latency within 5 ps of the lane alone; ports within their lane SDC budgets | budgets met in func and shift mode (T23); latency +18.0 ps at SS in T23 and -5.7 ps in T22 (failed) | T22, T23 |
-| Slew | 320 ps signal, 60 ps clock | lane passed | L11 |
-| DRC and LVS | no class of error beyond a stock block's | lane: DRC deck, LVS and routing passed | L11 |
-| Static IR drop | 1% lane, 2% top | lane passed; top: tool row, own check 0.971% VDD and 0.853% VSS on the earlier RTL | L11, T21 |
-| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (28 checks); top not signed off on the current RTL | L11 |
+| Slew | 320 ps signal, 60 ps clock | lane passed | L12 |
+| DRC and LVS | no class of error beyond a stock block's | lane: DRC deck, LVS and routing passed | L12 |
+| Static IR drop | 1% lane, 2% top | lane passed; top: tool row, own check 0.971% VDD and 0.853% VSS on the earlier RTL | L12, T21 |
+| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (28 checks); top not signed off on the current RTL | L12 |
 
 ## Tools
 
