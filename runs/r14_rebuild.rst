@@ -50,27 +50,54 @@ says so with FLW-0115. A round that already routes every net is left as it was.
 3. Top: T25
 ===========
 
-T25 is the top on L12's views with the scripts of T24 and the fallback. Its figures are below; the second
-ECO round had not ended when this record was written, and the top was not signed off.
+T25 is the top on L12's views with the scripts of T24 and the fallback. Its three ECO rounds all ended with
+no route violation: the first routed every signal net (17,718), the second rerouted 141 nets with an
+incremental route that converged (768 violations after the first pass, 0 at the end), and the third 25
+nets, so the fallback did not start. The final database's report (``6_final_pme_top_flow.txt``):
+
+::
+
+    setup_wns_SS_ps      19.3
+    hold_wns_SS_ps       12.6
+    hold_wns_FF_ps        3.8
+    core_skew_ps         90.4
+    cells 17500, hold_buffers 3095, cell_area_um2 2839.3
+
+``make check-targets`` on T25: hold buffers 7.95% of cell area, SLVT 9.43% of cells, every channel 2.136
+to 2.202 um with no cell in it (all passed). ``make scan-shift`` on L12's and T25's netlists: SCAN PASS, 20
+chains, 1,379 shift cycles. ``make flat-timing`` (``build/flat/flat_timing_*.txt``):
+
+::
+
+    func SS   setup WNS 13.1 ps, hold 12.6 ps; skew 91.7 ps, insertion 547.9 ps over 22,221 sinks
+    func SS   latency off the lane alone +1.5 to +2.7 ps (limit 5.0), every lane port budget met
+    func FF   setup 185.1 ps, hold WNS 3.8 ps; skew 63.6 ps, insertion 335.9 ps
+    func FF   FAIL latency_u_lane0..3: +6.9 to +7.8 ps off the lane alone (limit 5.0)
+    shift SS  setup 61.9 ps, hold 12.6 ps, every scan budget and path met
+
+The chip ports' budget reference is now the top's own registers (check ``budget_reference_top``), and flat
+setup at SS passes at +13.1 ps where T23 read -23.3 ps. The one failure is the lane clock latency at FF:
+each lane's tree is 6.9 to 7.8 ps slower in place than alone, while at SS it is within 2.7 ps. The lane
+is timed alone with an ideal edge into a BUFx4 at its clock pin, and in place a BUFx12f fed over the hub's
+wire drives the pin; T22 gave -5.7 ps at SS and +4.5 ps at FF with the same driver, so the difference
+between the corners, about 5 ps, is larger than either side's share of the 5 ps tolerance would allow
+with this driver alone. No fix was run.
 
 =============================  ================  ================  ================
 Figure                         T24               T25               Target
 =============================  ================  ================  ================
-Global route setup, SS (ps)    n/r               +39.6             --
-Global route hold, FF (ps)     n/r               +4.9              --
-Global route overflow          0                 0                 0
-Flat-estimate core skew (ps)   n/r               91.4              <= 100
-First ECO round violations     0                 0                 0
-First round before, setup SS   n/r               -2.4              --
-First round before, hold FF    n/r               -2.2              --
-Second ECO round violations    183               running           0
+Top setup, hold, flow (ps)     -33.5, -12.0      +19.3, +3.8       >= 0
+Top route violations           183               0                 0
+Flat setup SS, hold FF (ps)    not run           +13.1, +3.8       >= 0
+Flat skew SS, FF (ps)          not run           91.7, 63.6        <= 100
+Flat insertion SS (ps)         not run           547.9             <= 600
+Flat lane latency SS, FF (ps)  not run           +2.7, +7.8        within 5
+Hold buffers, top              n/r               7.95%             < 10%
 =============================  ================  ================  ================
-
-The core skew above is the flow's estimate at global routing, not flat timing.
 
 4. Not Run or Open
 ==================
 
-The top's sign-off run, ``make flat-timing``, ``make check-targets`` on the top, ``make scan-shift``, ``make
-ir-spread``, ``make liberty-check`` on the top's views and ``make handoff`` were not run on T25 when this
-record was written.
+The top's sign-off run had not ended when this record was written. ``make ir-spread`` needs that run's
+power and was not run. The lane clock latency at FF fails flat timing as above. The lane's utilization
+stays 0.15 um2 over the 55% bound.

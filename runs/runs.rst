@@ -5,7 +5,7 @@ Pachanga-PME Runs
 Each run that decided something is listed below with the stage it reached and its figures. Slack is at SS
 with 5% OCV and 25 ps setup uncertainty. Runs before C01 are before the clock tree (ideal clocks and
 placement parasitics), and hold there is not a sign-off figure. From L01 on, hold is at FF, L01 and L03
-are at global routing parasitics, L05, L07 to L09, L11, L12, T17 to T23 and T24 are extracted against the functional SDC, T01 is
+are at global routing parasitics, L05, L07 to L09, L11, L12, T17 to T24 and T25 are extracted against the functional SDC, T01 is
 after the tree with placement parasitics, and T07, T10 and T16 are at global routing parasitics. Overflow is
 in gcell edges, and DRC is the detailed router's count (L01 was stopped at 4,710 violations, and T11, T12
 and L10 stopped with pin access errors). L10's figures are at global routing, and T24's are before its
@@ -49,6 +49,7 @@ T22    pme_top   GDS         +27.7     0         +3.1        0           0      
 T23    pme_top   GDS         -1.6      -2.0      +2.2        0           13     2,843      r13_closure.rst
 T24    pme_top   ECO stop    -33.5     n/r       -12.0       0           183    n/r        r13_closure.rst
 L12    pme_lane  GDS         +9.1      0         +8.0        0           0      3,743      r14_rebuild.rst
+T25    pme_top   GDS         +19.3     0         +3.8        0           0      2,839      r14_rebuild.rst
 =====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ========================
 
 Area is the standard-cell area without macros, and n/r marks a figure that was not recorded.

@@ -10,7 +10,7 @@ four table macros and a two-way offset join.
 
 <img src="doc/images/top_route.png" alt="Routed top level: four lanes around the spine" width="300">
 
-*Routed top level (run T21, on the RTL before the per-set stamps), written by `make top-route-image` from
+*Routed top level (run T25), written by `make top-route-image` from
 the final database: the four lane outlines under the top's M7 straps, and the spine's routing on M2 to M7
 with the passing-bus fences at both ends.*
 
@@ -22,19 +22,18 @@ newer record once it wrapped. The floorplans take the frozen outlines as fixed v
 104.004 x 177.390 um, die 238.248 x 361.260 um (86,069.5 um2).
 
 The lane is **signed off at its level** on the current RTL (run L12, SIGNOFF PASS, 28 checks), rebuilt
-from synthesis into an empty build folder with the same figures as run L11. The top is **not signed off**
-on the current RTL: runs T22 to T24 fixed the flat-timing faults of skew and the lane output budgets, but
-T24 left 183 route violations after its second ECO round. An incremental ECO route that ends with
-violations now routes every signal net again; run T25, the top on L12's views with that fallback, had a
-clean first ECO round and had not finished its second when these figures were written. The top's last
-sign-off (run T21, SIGNOFF OPEN on static IR drop alone, a `tool:` row) is on the RTL before the per-set
-stamps. Flat timing has not passed on the current RTL. Every open item stands in `signoff/pending` with
-its figures and cause, and runs/r13_closure.rst and runs/r14_rebuild.rst record the runs. Release 1.0 has
-not been made.
+from synthesis into an empty build folder with the same figures as run L11. The top is **not yet signed
+off** on the current RTL. Run T24 had left 183 route violations after its second ECO round; an incremental
+ECO route that ends with violations now routes every signal net again. Run T25, the top on L12's views,
+ended its three ECO rounds with no route violation at setup +19.3 ps and hold +3.8 ps, and flat timing of
+both levels met setup, hold, skew, insertion and every lane port budget, but each lane's clock latency at
+FF is 6.9 to 7.8 ps off the lane alone against 5 ps. The top's sign-off run on T25 had not ended when
+these figures were written. Every open item stands in `signoff/pending` with its figures and cause, and
+runs/r13_closure.rst and runs/r14_rebuild.rst record the runs. Release 1.0 has not been made.
 
 The lane figures come from run L12 and its sign-off run on commit 30fa49a, and the function figures from
-run F03, all on the RTL and testbench of this commit. The top figures come from run T21 on the RTL of
-commit 976211b and are marked as such. Surviving mutants: one of 20 control mutants at the lane
+run F03, all on the RTL and testbench of this commit. The top figures come from run T25 on commit 954ad50's scripts, except the static IR drop, which comes
+from run T21 on the RTL of commit 976211b and is marked as such. Surviving mutants: one of 20 control mutants at the lane
 (`pme_lane_lookup.sv`, the skid's load enable, which is redundant, since the table output cannot change
 while the skid is valid); none at the top.
 
@@ -42,25 +41,25 @@ while the skid is valid); none at the top.
 |---|---|---|---|
 | Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +9.1 ps setup at SS, extracted (sign-off slack, passed) | L12 |
 | Hold, lane | no violation at SS and FF | +8.0 ps worst at FF, extracted (sign-off slack, passed) | L12 |
-| Core clock, top | as above | +35.1 ps at SS on the earlier RTL; not signed off on the current RTL (T23 -1.6 ps, T24 stopped) | T21, T23, T24 |
-| Hold, top | no violation at SS and FF | +2.9 ps at FF on the earlier RTL; not signed off on the current RTL | T21 |
+| Core clock, top | as above | +19.3 ps at SS in the flow's report, +13.1 ps flat; the top's sign-off run on T25 had not ended (T21: +35.1 ps on the earlier RTL) | T25 |
+| Hold, top | no violation at SS and FF | +3.8 ps at FF in the flow's report and flat; sign-off run not ended | T25 |
 | Throughput | at least 144 Gb/s | 144.14 Gb/s | F03 |
 | Candidate latency without contention | at most 21 cycles | 18 cycles | F03 |
 | Coverage | 90% of lines and branches | lane 99.7% and 99.4%, top 99.8% and 99.6% | F03 |
 | Mutants | 85% of 30, 70% of 20 in control | lane 100% and 95%, top 100% and 100% | F03 |
 | Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,404 after synthesis, 24,790 routed, 4 offsets | L12 |
-| Hold buffers | under 10% of cell area | lane 8.08% (`make check-targets`); top 7.99% in the flow's report | L12, T23 |
+| Hold buffers | under 10% of cell area | lane 8.08%, top 7.95% (`make check-targets`) | L12, T25 |
 | SLVT share | at most 25% of cells | lane 15.69%, routed | L12 |
 | Lane utilization | 54% | 55.0003% routed, 0.15 um2 over the check's 55% bound (open) | L12 |
-| Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them | T21 |
-| Scan chains | at most 1,300 flops, no mixed clocks | lane 1,147 in each of 4; spine 1,277 to 1,279 and 85 | L12, T21 |
-| Scan shift | a pattern through every chain | 20 of 20 chains on the earlier RTL's netlists; not run on the current RTL | T21 |
-| Skew and insertion | 100 ps and 600 ps over both levels | flat: 93.2 ps and 578.2 ps at SS, 58.4 ps and 347.5 ps at FF | T23 |
-| Lane latency and port budgets in every placement | latency within 5 ps of the lane alone; ports within their lane SDC budgets | budgets met in func and shift mode (T23); latency +18.0 ps at SS in T23 and -5.7 ps in T22 (failed) | T22, T23 |
+| Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them | T25 |
+| Scan chains | at most 1,300 flops, no mixed clocks | lane 1,147 in each of 4; spine 1,277 to 1,279 and 85 | L12, T25 |
+| Scan shift | a pattern through every chain | 20 of 20 chains, 1,379 shift cycles (`make scan-shift`) | L12, T25 |
+| Skew and insertion | 100 ps and 600 ps over both levels | flat: 91.7 ps and 547.9 ps at SS, 63.6 ps and 335.9 ps at FF over 22,221 sinks | L12, T25 |
+| Lane latency and port budgets in every placement | latency within 5 ps of the lane alone; ports within their lane SDC budgets | budgets met in func and shift mode; latency +1.5 to +2.7 ps at SS, +6.9 to +7.8 ps at FF (failed) | L12, T25 |
 | Slew | 320 ps signal, 60 ps clock | lane passed | L12 |
 | DRC and LVS | no class of error beyond a stock block's | lane: DRC deck, LVS and routing passed | L12 |
 | Static IR drop | 1% lane, 2% top | lane passed; top: tool row, own check 0.971% VDD and 0.853% VSS on the earlier RTL | L12, T21 |
-| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (28 checks); top not signed off on the current RTL | L12 |
+| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (28 checks); top's sign-off run on T25 not ended | L12, T25 |
 
 ## Tools
 
