@@ -108,17 +108,17 @@ that covers each.
 | S2   | The lane's tree, built from its ``clk`` pin to | Medium   | The lane budget is set to the built      | ``make flat-timing`` measures the spread   |
 |      | 4,594 flip-flops, 30 clock gates and 8 macro   |          | tree, 310 ps, and the spine registers    | over every core flip-flop and macro clock  |
 |      | clock pins, has a mean insertion of 310 ps and |          | are placed at the lane mean. The four    | pin of both levels at SS and FF, and the   |
-|      | a 65 ps spread (run C01), against the plan's   |          | clock pins of the join ways share one    | lane latency in each placement. Run T21    |
-|      | 200 ps +/- 20 ps. Spine registers timed to the |          | buffer, so the join's one-cycle loop     | gave 84.2 ps at SS and every lane within   |
-|      | planned 370 ps would sit 110 ps before the     |          | sees no skew between them.               | 4.3 ps of the lane alone.                  |
-|      | lane registers, past the 100 ps skew limit.    |          |                                          |                                            |
+|      | a 65 ps spread (run C01), against the plan's   |          | clock pins of the join ways share one    | lane latency in each placement. Run T25    |
+|      | 200 ps +/- 20 ps. Spine registers timed to the |          | buffer, so the join's one-cycle loop     | gave 91.7 ps at SS, every lane within 2.7  |
+|      | planned 370 ps would sit 110 ps before the     |          | sees no skew between them.               | ps of the lane alone at SS, but 6.9 to 7.8 |
+|      | lane registers, past the 100 ps skew limit.    |          |                                          | ps at FF against 5 ps (failed, open).      |
 +------+------------------------------------------------+----------+------------------------------------------+--------------------------------------------+
-| S3   | The top's port budgets are taken from the      | High     | None in the constraints, which count     | Run T21's sign-off run: setup +35.1 ps at  |
-|      | ideal clock at the ``clk`` pin, as the         |          | every top budget from the mean clock     | SS and hold +2.9 ps at FF over every path, |
+| S3   | The top's port budgets are taken from the      | High     | None in the constraints, which count     | Run T25's sign-off run: setup +15.7 ps at  |
+|      | ideal clock at the ``clk`` pin, as the         |          | every top budget from the mean clock     | SS and hold +3.8 ps at FF over every path, |
 |      | Pachanga-PME Integration Notes first stated.   |          | arrival at the port registers            | ports included, the port registers within  |
 |      | ``pbuf_out`` (445 ps outside) and ``in_ready`` |          | (``at_mean_arrival``). The Pachanga-PME  | the clocks check's window of their mean    |
 |      | (400 ps outside) leave spine registers clocked |          | Integration Notes, section 2, now state  | (16 of 16 items), and hold buffers at      |
-|      | over 400 ps after the pin, which leaves 43 ps  |          | this, and the chip balances its tree to  | 6.81% of cell area                         |
+|      | over 400 ps after the pin, which leaves 43 ps  |          | this, and the chip balances its tree to  | 7.95% of cell area                         |
 |      | and 88 ps for clock-to-output and wire, so     |          | ``clk`` with the engine's insertion      | (``make check-targets``).                  |
 |      | both fail setup. An input with a minimum of 0  |          | delay.                                   |                                            |
 |      | needs hold delay for the whole latency of its  |          |                                          |                                            |

@@ -39,10 +39,11 @@ Manifest   One file                      Size, checksum, run and commit of every
 ====================
 
 ``clk`` enters at the north edge at the spine and runs at 1.125 GHz. Flat timing of both levels with
-extracted parasitics (run T21 on lane run L09) puts every core flip-flop and macro clock pin at most
-520.4 ps after the pin at SS, all within 84.2 ps, and at most 322.0 ps after it at FF, within 64.1 ps. The
-limits are 600 ps of insertion delay and 100 ps of skew. The budget report gives the mean clock arrival at
-the engine's port registers at SS and FF.
+extracted parasitics (run T25 on lane run L12) puts every one of the 22,221 core flip-flops and macro
+clock pins at most 547.9 ps after the pin at SS, all within 91.7 ps, and at most 335.9 ps after it at FF,
+within 63.6 ps. The limits are 600 ps of insertion delay and 100 ps of skew. The mean clock arrival at the
+engine's 3,835 ``clk`` port registers is 451.4 ps at SS and 272.8 ps at FF, and at its 85 ``reg_clk``
+registers 287.6 ps and 168.4 ps (``make budget-report``, run T25).
 
 The port budgets of section 3 count from that mean arrival. The chip's tree must therefore drive the
 ``clk`` pin like one sink whose insertion delay is the engine's mean port register arrival, so that the

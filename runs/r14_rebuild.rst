@@ -95,9 +95,36 @@ Flat lane latency SS, FF (ps)  not run           +2.7, +7.8        within 5
 Hold buffers, top              n/r               7.95%             < 10%
 =============================  ================  ================  ================
 
-4. Not Run or Open
+4. Top Sign-off of T25
+======================
+
+``make signoff-top`` on T25 (lane folder from L12's sign-off run) ended:
+
+::
+
+    SIGNOFF FAIL pme_top (not signed off): 27 passed; failed: electrical; open: ir
+    fail slew/func/SS: 6 pins over; worst beat_data[502]_reg/D 0.3651 ns (at most 0.32)
+    fail drop/VDD: 4.3859 % (at most 2), 30.7 mV at u_lane0 [open: tool: ...]
+    setup_slack_ns=0.015727 hold_slack_ns=0.003837 power_mw=226.93 cell_area_um2=2839.3
+
+DRC, LVS, routing, slack at both corners, clocks (16 of 16), gate-level simulation and every other check
+passed. The six pins are the D inputs of six ``beat_data`` flops; in T26's netlist ``beat_data[502]`` is driven,
+with ``beat_data[373]``, by ``wire5955``, a BUFx2 wire buffer of an earlier slew repair. The flow's own final
+report lists the same six pins. The IR row is the known ``tool:`` row: the solver still
+lumps each lane's 72.7 mA at one node.
+
+A fourth incremental ECO round on the third round's extraction (T26, not kept) inserted 2 slew buffers and
+3 hold buffers elsewhere and left the same six pins at the same slew (365.1 ps). The ECO session therefore
+did not see these pins over the limit, although it reads the third round's extraction. A likely cause, not
+checked, is that after ``global_route -start_incremental`` the repair times nets on global-route parasitics
+rather than the extraction; the first rounds' slew margin notes (runs L07, T18) point the same way. The
+Makefile keeps the three rounds of T25, and T26's database was not judged further.
+
+5. Not Run or Open
 ==================
 
-The top's sign-off run had not ended when this record was written. ``make ir-spread`` needs that run's
-power and was not run. The lane clock latency at FF fails flat timing as above. The lane's utilization
-stays 0.15 um2 over the 55% bound.
+``make handoff HANDOFF_LANE_RUN=L12 HANDOFF_TOP_RUN=T25`` built the top's LEF and Liberty views, flat timing
+and the budget report (every row within its lane budget); its Liberty check was stopped when T26 replaced
+the final netlist, so ``make liberty-check`` on the top's views and the hand-off collection were not run.
+``make ir-spread`` was not run on T25. The lane clock latency at FF fails flat timing as above, the six
+slew pins fail the top's sign-off run, and the lane's utilization stays 0.15 um2 over the 55% bound.

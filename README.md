@@ -22,14 +22,16 @@ newer record once it wrapped. The floorplans take the frozen outlines as fixed v
 104.004 x 177.390 um, die 238.248 x 361.260 um (86,069.5 um2).
 
 The lane is **signed off at its level** on the current RTL (run L12, SIGNOFF PASS, 28 checks), rebuilt
-from synthesis into an empty build folder with the same figures as run L11. The top is **not yet signed
-off** on the current RTL. Run T24 had left 183 route violations after its second ECO round; an incremental
-ECO route that ends with violations now routes every signal net again. Run T25, the top on L12's views,
-ended its three ECO rounds with no route violation at setup +19.3 ps and hold +3.8 ps, and flat timing of
+from synthesis into an empty build folder with the same figures as run L11. The top is **not signed off**
+on the current RTL. Run T24 had left 183 route violations after its second ECO round; an incremental ECO
+route that ends with violations now routes every signal net again. Run T25, the top on L12's views, ended
+its three ECO rounds with no route violation, and its sign-off run gave SIGNOFF FAIL with 27 checks passed:
+setup +15.7 ps and hold +3.8 ps, DRC and LVS passed, but six flop D pins on `beat_data` read up to 365 ps
+against the 320 ps slew limit (electrical), and static IR stays open on the `tool:` row. Flat timing of
 both levels met setup, hold, skew, insertion and every lane port budget, but each lane's clock latency at
-FF is 6.9 to 7.8 ps off the lane alone against 5 ps. The top's sign-off run on T25 had not ended when
-these figures were written. Every open item stands in `signoff/pending` with its figures and cause, and
-runs/r13_closure.rst and runs/r14_rebuild.rst record the runs. Release 1.0 has not been made.
+FF is 6.9 to 7.8 ps off the lane alone against 5 ps. Every open item stands in `signoff/pending` with its
+figures and cause, and runs/r13_closure.rst and runs/r14_rebuild.rst record the runs. Release 1.0 has not
+been made.
 
 The lane figures come from run L12 and its sign-off run on commit 30fa49a, and the function figures from
 run F03, all on the RTL and testbench of this commit. The top figures come from run T25 on commit 954ad50's scripts, except the static IR drop, which comes
@@ -41,8 +43,8 @@ while the skid is valid); none at the top.
 |---|---|---|---|
 | Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +9.1 ps setup at SS, extracted (sign-off slack, passed) | L12 |
 | Hold, lane | no violation at SS and FF | +8.0 ps worst at FF, extracted (sign-off slack, passed) | L12 |
-| Core clock, top | as above | +19.3 ps at SS in the flow's report, +13.1 ps flat; the top's sign-off run on T25 had not ended (T21: +35.1 ps on the earlier RTL) | T25 |
-| Hold, top | no violation at SS and FF | +3.8 ps at FF in the flow's report and flat; sign-off run not ended | T25 |
+| Core clock, top | as above | +15.7 ps at SS (sign-off slack, passed), +13.1 ps flat | T25 |
+| Hold, top | no violation at SS and FF | +3.8 ps at FF (sign-off slack and flat, passed) | T25 |
 | Throughput | at least 144 Gb/s | 144.14 Gb/s | F03 |
 | Candidate latency without contention | at most 21 cycles | 18 cycles | F03 |
 | Coverage | 90% of lines and branches | lane 99.7% and 99.4%, top 99.8% and 99.6% | F03 |
@@ -56,10 +58,10 @@ while the skid is valid); none at the top.
 | Scan shift | a pattern through every chain | 20 of 20 chains, 1,379 shift cycles (`make scan-shift`) | L12, T25 |
 | Skew and insertion | 100 ps and 600 ps over both levels | flat: 91.7 ps and 547.9 ps at SS, 63.6 ps and 335.9 ps at FF over 22,221 sinks | L12, T25 |
 | Lane latency and port budgets in every placement | latency within 5 ps of the lane alone; ports within their lane SDC budgets | budgets met in func and shift mode; latency +1.5 to +2.7 ps at SS, +6.9 to +7.8 ps at FF (failed) | L12, T25 |
-| Slew | 320 ps signal, 60 ps clock | lane passed | L12 |
-| DRC and LVS | no class of error beyond a stock block's | lane: DRC deck, LVS and routing passed | L12 |
-| Static IR drop | 1% lane, 2% top | lane passed; top: tool row, own check 0.971% VDD and 0.853% VSS on the earlier RTL | L12, T21 |
-| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (28 checks); top's sign-off run on T25 not ended | L12, T25 |
+| Slew | 320 ps signal, 60 ps clock | lane passed; top: 6 pins up to 365.1 ps (failed) | L12, T25 |
+| DRC and LVS | no class of error beyond a stock block's | DRC deck, LVS and routing passed at both levels | L12, T25 |
+| Static IR drop | 1% lane, 2% top | lane passed; top: tool row (4.39% with each lane lumped at one node, T25), own check 0.971% VDD and 0.853% VSS on the earlier RTL, not run on T25 | L12, T21, T25 |
+| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (28 checks); top SIGNOFF FAIL (27 passed, electrical failed, ir open) | L12, T25 |
 
 ## Tools
 
