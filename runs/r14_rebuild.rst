@@ -123,8 +123,19 @@ Makefile keeps the three rounds of T25, and T26's database was not judged furthe
 5. Not Run or Open
 ==================
 
-``make handoff HANDOFF_LANE_RUN=L12 HANDOFF_TOP_RUN=T25`` built the top's LEF and Liberty views, flat timing
-and the budget report (every row within its lane budget); its Liberty check was stopped when T26 replaced
-the final netlist, so ``make liberty-check`` on the top's views and the hand-off collection were not run.
-``make ir-spread`` was not run on T25. The lane clock latency at FF fails flat timing as above, the six
-slew pins fail the top's sign-off run, and the lane's utilization stays 0.15 um2 over the 55% bound.
+``make handoff HANDOFF_LANE_RUN=L12 HANDOFF_TOP_RUN=T25`` ran twice: first until T26 replaced the final
+netlist, then on T25's final database made again from its third ECO round (same flow figures and the same
+six slew pins). It built the top's LEF and Liberty views, flat timing and the budget report (every row
+within its lane budget). Its Liberty check passed the lane's views at SS and FF, and failed the top's at
+SS with 45 arcs beyond the 5 ps tolerance, the view's late clock-to-output up to 14.5 ps earlier than flat
+timing on the scan outputs:
+
+::
+
+    scan_out[11] clk clock_to_output_late fall: view 713.95, flat 728.45, off by -14.50
+    LIBERTY CHECK pme_top SS FAIL
+
+The top's FF check was stopped unfinished, and the hand-off collection was not run. ``make ir-spread`` on
+T25 was stopped after 15 minutes without a result. The lane clock latency at FF fails flat timing as
+above, the six slew pins fail the top's sign-off run, and the lane's utilization stays 0.15 um2 over the
+55% bound.
