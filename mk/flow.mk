@@ -177,13 +177,24 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/common/detail_route.
 $(LANE_BUILD)/5_2_route.spef: $(LANE_BUILD)/5_2_route.odb flow/common/extract.tcl
 	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_2_extract.log flow/common/extract.tcl
 
-# Last violations repaired on the routed database, with extracted parasitics
+# Last violations repaired on the routed database, with extracted parasitics.
+# Run L14's first try of this round was stopped after 45 minutes, its log
+# ending in the setup repair's first pass on one endpoint at +7.7 ps against
+# a 10 ps margin; the log is buffered, so the step then running is not known.
+# A second try, with a 5 ps margin, spent over 30 minutes in the global route
+# of every signal net that follows the repair (gdb: FastRouteCore::
+# mazeRouteMSMD under GlobalRouter::endIncremental), where L13's whole round
+# had taken 21 minutes, and was stopped too. The round now routes only the
+# nets that it touches; an incremental route that ends with violations still
+# routes every net again (FLW-0115).
 $(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_2_route.spef flow/common/eco.tcl \
                            flow/common/legalize.tcl flow/common/hold.tcl $(LANE_FLOW_SDC)
-	CORNERS="SS FF" $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_3_eco.log flow/common/eco.tcl
+	CORNERS="SS FF" $(LANE_ENV) ECO_SETUP_MARGIN_PS=5 ECO_REROUTE_ALL=0 \
+	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(LANE_BUILD)/logs/5_3_eco.log flow/common/eco.tcl
 
-# The first round routes every signal net again, and 8 pins on macro output
-# nets came out up to 330.7 ps against the 320 ps slew limit (run L11). A
+# The first round routed every signal net again in runs L11 to L13, and 8 pins
+# on macro output nets came out up to 330.7 ps against the 320 ps slew limit
+# (run L11). A
 # slew margin in that round left global routing unfinished after 40 minutes,
 # so a second round repairs slew on the first round's extraction and routes
 # only the nets that it touches.

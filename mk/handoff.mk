@@ -71,25 +71,34 @@ LIBERTY_CHECK_INPUTS = \
     $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)) \
   $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) scripts/liberty_check.py scripts/liberty_check.tcl
 
-# Level, corner, view and SDC of one run
-liberty_check_run = $(LIBERTY_CHECK_ENV) $(PYTHON) scripts/liberty_check.py --level $(1) --corner $(2) \
-  --liberty $(3) --sdc $(4) --lane-netlist $(FLAT_LANE_NETLIST) --lane-spef $(FLAT_LANE_SPEF) \
-  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) --tolerance $(LIBERTY_CHECK_TOLERANCE) \
-  --threads $(LIBERTY_CHECK_THREADS) --sta $(STA) --work $(LIBERTY_CHECK_DIR)/$(1)_$(2) > /dev/null || status=1;
+# One run a level and corner, each a target of its own, so that make -j runs
+# them side by side: the top's flat run took 19 minutes a corner (run T25).
+LIBERTY_CHECK_JOBS ?= 4
+LIBERTY_CHECK_RUN_NAMES = $(foreach level,$(LIBERTY_CHECK_LEVELS),$(level)_SS $(level)_FF)
 
-LIBERTY_CHECK_RUNS = \
-  $(if $(filter pme_lane,$(LIBERTY_CHECK_LEVELS)), \
-    $(call liberty_check_run,pme_lane,SS,$(LIBERTY_CHECK_LANE_SS),$(LANE_VIEWS_SDC)) \
-    $(call liberty_check_run,pme_lane,FF,$(LIBERTY_CHECK_LANE_FF),$(LANE_VIEWS_SDC))) \
-  $(if $(filter pme_top,$(LIBERTY_CHECK_LEVELS)), \
-    $(call liberty_check_run,pme_top,SS,$(LIBERTY_CHECK_TOP_SS),$(TOP_VIEWS_SDC)) \
-    $(call liberty_check_run,pme_top,FF,$(LIBERTY_CHECK_TOP_FF),$(TOP_VIEWS_SDC)))
+liberty_check_liberty = $(LIBERTY_CHECK_$(if $(filter pme_lane_%,$(1)),LANE,TOP)_$(lastword $(subst _, ,$(1))))
+liberty_check_sdc     = $(if $(filter pme_lane_%,$(1)),$(LANE_VIEWS_SDC),$(TOP_VIEWS_SDC))
+
+LIBERTY_CHECK_LANE_INPUTS = $(LIBERTY_CHECK_LANE_SS) $(LIBERTY_CHECK_LANE_FF) $(LANE_VIEWS_SDC) \
+  $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) scripts/liberty_check.py scripts/liberty_check.tcl
+LIBERTY_CHECK_TOP_INPUTS = $(LIBERTY_CHECK_TOP_SS) $(LIBERTY_CHECK_TOP_FF) $(TOP_VIEWS_SDC) \
+  $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(LIBERTY_CHECK_LANE_INPUTS)
+
+.PHONY: liberty-check-pme_lane_SS liberty-check-pme_lane_FF liberty-check-pme_top_SS liberty-check-pme_top_FF
+liberty-check-pme_lane_SS liberty-check-pme_lane_FF: liberty-check-%: $(LIBERTY_CHECK_LANE_INPUTS)
+liberty-check-pme_top_SS liberty-check-pme_top_FF: liberty-check-%: $(LIBERTY_CHECK_TOP_INPUTS)
+liberty-check-pme_lane_SS liberty-check-pme_lane_FF liberty-check-pme_top_SS liberty-check-pme_top_FF: liberty-check-%:
+	$(LIBERTY_CHECK_ENV) $(PYTHON) scripts/liberty_check.py --level $(patsubst %_SS,%,$(patsubst %_FF,%,$*)) \
+	  --corner $(lastword $(subst _, ,$*)) --liberty $(call liberty_check_liberty,$*) --sdc $(call liberty_check_sdc,$*) \
+	  --lane-netlist $(FLAT_LANE_NETLIST) --lane-spef $(FLAT_LANE_SPEF) \
+	  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) --tolerance $(LIBERTY_CHECK_TOLERANCE) \
+	  --threads $(LIBERTY_CHECK_THREADS) --sta $(STA) --work $(LIBERTY_CHECK_DIR)/$* > /dev/null
 
 liberty-check: $(LIBERTY_CHECK_INPUTS)
 	@status=0; \
-	$(LIBERTY_CHECK_RUNS) \
-	for run in $(foreach level,$(LIBERTY_CHECK_LEVELS),$(level)_SS $(level)_FF); do \
-	  cat $(LIBERTY_CHECK_DIR)/$$run/report.txt 2>/dev/null || echo "LIBERTY CHECK $$run FAIL: no report"; echo; \
+	$(MAKE) -k -j $(LIBERTY_CHECK_JOBS) $(addprefix liberty-check-,$(LIBERTY_CHECK_RUN_NAMES)) || status=1; \
+	for run in $(LIBERTY_CHECK_RUN_NAMES); do \
+	  cat $(LIBERTY_CHECK_DIR)/$$run/report.txt 2>/dev/null || { echo "LIBERTY CHECK $$run FAIL: no report"; status=1; }; echo; \
 	done; \
 	exit $$status
 
@@ -104,6 +113,8 @@ HANDOFF_DIR        ?= $(BUILD)/handoff
 HANDOFF_RUN        ?=
 HANDOFF_LANE_RUN   ?= $(HANDOFF_RUN)
 HANDOFF_TOP_RUN    ?= $(HANDOFF_RUN)
+# The views are written one corner a session, and the sessions run side by side
+HANDOFF_JOBS       ?= 3
 
 HANDOFF_FLAT_REPORTS ?= $(addprefix $(FLAT_BUILD)/,flat_summary.txt budget_report.txt clock_arrival_ss.txt \
                           clock_arrival_ff.txt lane_clock_arrival_ss.txt lane_clock_arrival_ff.txt \
@@ -137,7 +148,7 @@ HANDOFF_NOTES = \
 handoff:
 	@test -n "$(HANDOFF_LANE_RUN)" -a -n "$(HANDOFF_TOP_RUN)" || \
 	  { echo "handoff: name the run that made the layouts, e.g. make handoff HANDOFF_RUN=T22"; exit 1; }
-	$(MAKE) LANE_VIEW_STAGE=6_final handoff-views
+	$(MAKE) -j $(HANDOFF_JOBS) LANE_VIEW_STAGE=6_final handoff-views
 	-$(MAKE) LANE_VIEW_STAGE=6_final flat-timing
 	-$(MAKE) LANE_VIEW_STAGE=6_final budget-report
 	-$(MAKE) LANE_VIEW_STAGE=6_final liberty-check

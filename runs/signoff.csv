@@ -8,18 +8,18 @@ pme_lane,bench_measure_end_ns,19405.5
 pme_lane,bench_measure_start_ns,18113.4
 pme_lane,bench_register_requests_back_to_back,151
 pme_lane,bench_throughput_gbps,144.14
-pme_lane,cell_area_um2,3743.33
+pme_lane,cell_area_um2,3715.33
 pme_lane,core_area_um2,18202.1
 pme_lane,die_area_um2,18449.3
 pme_lane,excepted_endpoints,0
 pme_lane,exceptions,4
-pme_lane,hold_slack_ns,0.007996
+pme_lane,hold_slack_ns,0.008379
 pme_lane,period_ns,0.888
-pme_lane,power_mw,50.8507
-pme_lane,setup_slack_ns,0.009112
+pme_lane,power_mw,50.8608
+pme_lane,setup_slack_ns,0.008606
 pme_lane,synth_cells,19404
 pme_lane,timed_endpoints,20028
-pme_lane,wire_length_um,234295
+pme_lane,wire_length_um,234170
 pme_top,bench_candidates_received,1065
 pme_top,bench_cycles,23603
 pme_top,bench_init_cycles,278

@@ -251,8 +251,8 @@ lappend lines ""
 lappend lines "3. Lane clock latency"
 lappend lines ""
 lappend lines "Each lane's latency is budgeted once and holds in all four placements. The table gives the"
-lappend lines "rising clock's late arrival at the lane's sinks from its clk pin, for the lane alone and for"
-lappend lines "each instance in the flat layout, where the pin's arrival is that of the top cell driving it."
+lappend lines "rising clock's late arrival at the lane's sinks from the edge at its clk pin, as it leaves the"
+lappend lines "driving cell of the lane's SDC alone, and the output of the top cell driving the pin in the flat layout."
 lappend lines ""
 lappend lines [format "   %-6s %-8s %6s %9s %9s %9s %9s %9s" corner source sinks min mean max "clk pin" "mean off"]
 foreach corner $corners {

@@ -427,17 +427,26 @@ proc spread {values} {
   return [list [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 
-# The clock pin's arrival and the earliest arrival at the lane's own first
-# clock loads behind it. A lane pin has no timing node of its own, so in the
-# flat layout its arrival is taken at the input of the top cell that drives
-# it, which stands in the place of the driver that the lane's own SDC puts on
-# its clock port.
+# The edge at the lane clock pin, and the wire from there to the lane's own
+# first clock loads. Latencies count from the edge as it leaves the pin's
+# driver, at both levels:
+# - Alone, the SDC's driving cell drives the clk port. OpenSTA adds only its
+#   load-dependent delay (3.4 ps for BUFx4_ASAP7_75t_R at FF, run L13, where
+#   the same cell in place took 19.7 ps) and gives the port's own net no wire
+#   delay, so the edge leaves the driver at the first load's arrival.
+# - Flat, a lane pin has no timing node of its own, and the edge is taken at
+#   the output of the top cell that drives it; its wire to the lane's first
+#   loads is timed. Runs T21 to T25 took the input of that cell, which counted
+#   its whole delay against the driving cell's load-dependent part alone.
+# The entry column gives the driving cell's delay alone, and the wire delay
+# from the driver to the first load in place.
 proc clock_entry {pin prefix} {
   set origin ""
   set driver ""
-  set entry  ""
+  set first  ""
+  set port   ""
   if {[$pin is_top_level_port]} {
-    set origin [figure $pin arrival_max_rise]
+    set port   [figure $pin arrival_max_rise]
     set driver "port [get_full_name $pin]"
   }
   set connected [$pin connected_pin_iterator]
@@ -445,25 +454,25 @@ proc clock_entry {pin prefix} {
     set other [$connected next]
     set name  [get_full_name $other]
     if {[$other is_top_level_port]} {
-      set origin [figure $other arrival_max_rise]
+      set port   [figure $other arrival_max_rise]
       set driver "port $name"
     } elseif {[$other is_leaf] && [string match $prefix* $name] && [$other is_load]} {
       set arrival [figure $other arrival_max_rise]
-      if {$arrival ne "" && ($entry eq "" || $arrival < $entry)} {
-        set entry $arrival
+      if {$arrival ne "" && ($first eq "" || $arrival < $first)} {
+        set first $arrival
       }
     } elseif {[$other is_leaf] && [$other is_driver]} {
-      set cell [[$other instance] liberty_cell]
-      set edge [expr {[$cell is_inverter] ? "fall" : "rise"}]
-      foreach input [get_pins -of_objects [$other instance] -filter "direction == input"] {
-        set origin [figure $input arrival_max_$edge]
-      }
-      set driver "[get_full_name [$other instance]] ([get_name $cell])"
+      set origin [figure $other arrival_max_rise]
+      set driver "[get_full_name [$other instance]] ([get_name [[$other instance] liberty_cell]])"
     }
   }
   $connected finish
-  if {$origin ne "" && $entry ne ""} {
-    set entry [expr {$entry - $origin}]
+  set entry ""
+  if {$port ne "" && $first ne ""} {
+    set origin $first
+    set entry  [expr {$first - $port}]
+  } elseif {$origin ne "" && $first ne ""} {
+    set entry [expr {$first - $origin}]
   }
   return [list $origin $driver $entry]
 }
@@ -626,7 +635,7 @@ if {$level eq "pme_lane"} {
   lappend lines [format "   %-10s %8d %8.1f %8.1f %8.1f %8.1f" all $count $minimum $mean $maximum $entry]
   lappend lines [format "   %-10s %8s %8s  %s" "" late early pin]
   lappend lines {*}$reference_rows
-  lappend lines "   Latencies count from the edge at the clk port, with the SDC's driving cell in the entry column."
+  lappend lines "   Latencies count from the edge as it leaves the SDC's driving cell, whose delay is the entry column."
   lappend lines ""
 
   lappend lines "2. Slack (ps)"
@@ -744,7 +753,7 @@ if {$mode eq "func"} {
   lappend lines "3. Lane clock latency from the lane clk pin (ps), lane alone and per instance"
   lappend lines [format "   %-8s %7s %8s %8s %8s %8s %8s %12s" source sinks min mean max pin entry "worst sink"]
   lappend lines [format "   %-8s %7d %8.1f %8.1f %8.1f %8.1f %8.1f %12s" alone $lane_alone(count) $lane_alone(min) \
-                   $lane_alone(mean) $lane_alone(max) 0.0 $lane_alone(entry) -]
+                   $lane_alone(mean) $lane_alone(max) $lane_alone(origin) $lane_alone(entry) -]
 }
 
 set instance_means {}
@@ -795,7 +804,7 @@ if {$mode eq "func"} {
     check latency_instances [expr {$highest - $lowest <= $tolerance}] \
       [format "mean latency spread over the four instances %.1f ps (limit %.1f)" [expr {$highest - $lowest}] $tolerance]
   }
-  lappend lines "   Entry is the first lane clock load's arrival. The pin column is the input arrival of these drivers:"
+  lappend lines "   The pin column is the output arrival of these drivers, the entry column the wire to the first lane clock load:"
   lappend lines {*}$drivers
   lappend lines ""
 }

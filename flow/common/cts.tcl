@@ -85,6 +85,39 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Clock entry beside the pin
+# -----------------------------------------------------------------------------
+# The tree builder put its root buffer 45 um from the clk pin (run L12). The
+# lane timed alone gives the wire from an input port no delay, because the
+# SDC's driving cell drives the whole net, while in place the same wire took
+# 9 ps at FF behind the top's driver, and each lane's clock latency came out
+# 6.9 to 7.8 ps longer than alone (run T25). The loads of the port net move
+# beside the pin, so that this wire is a few um long, and the long wire moves
+# behind them, where both levels time it. They are legalized with the hold
+# buffers below.
+set clock_bterm [$block findBTerm clk]
+lassign [$clock_bterm getFirstPinLocation] found pin_x pin_y
+set core [$block getCoreArea]
+set entry_loads 0
+foreach iterm [$clock_net getITerms] {
+  if { [$iterm isOutputSignal] } {
+    continue
+  }
+  set inst   [$iterm getInst]
+  set master [$inst getMaster]
+  set x [expr { min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  utl::info FLW 116 [format "clock entry %s (%s) moved from %s to %.3f %.3f um" [$inst getName] \
+                       [$master getName] [lmap value [$inst getLocation] {format %.3f [expr { $value / double($dbu) }]}] \
+                       [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  $inst setLocation $x $y
+  incr entry_loads
+}
+if { $entry_loads == 0 } {
+  utl::error FLW 117 "net clk has no load after the tree was built"
+}
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
@@ -231,6 +264,44 @@ foreach move $moves {
   utl::info FLW 63 "[$input getName] moved to [$net getName]"
 }
 estimate_parasitics -placement
+
+# The move looks only at nets within reach of the first choice. In run L13
+# the clock pin of u_lookup.table_copy[1] stayed 68 ps before the flops' mean
+# (235.7 against 304.2 ps routed, 35 ps before the earliest flop), and the
+# lane's sinks spread over 103.1 ps alone, past the 100 ps that the engine's
+# skew limit allows over both levels. A macro buffer whose pins still come
+# more than MACRO_EARLY_WINDOW_PS before the mean gets delay buffers ahead of
+# its input, one at a time, until they are within that window. The window is
+# wide, since these arrivals rest on placement parasitics: the pins of
+# table_copy[2] and [3] read 37.7 ps before the mean here and only 12 ps
+# before it routed, while table_copy[1] read 63.5 ps here and 68.5 ps routed
+# (run L13). Every delay buffer costs hold buffers at the macro's inputs.
+set early_window [expr { [info exists ::env(MACRO_EARLY_WINDOW_PS)] ? $::env(MACRO_EARLY_WINDOW_PS) : 40 }]
+set flop_mean    [mean [lindex [sink_latencies {}] 0]]
+set macro_delays 0
+foreach feed $macro_feeds buffer $macro_buffers {
+  lassign $feed iterms
+  set pin [sta::find_pin [[lindex $iterms 0] getName]]
+  for { set step 0 } { $step < 8 } { incr step } {
+    set early [expr { $flop_mean - [clock_latency $pin] }]
+    if { $early <= $early_window } {
+      break
+    }
+    set input [$buffer findITerm A]
+    lassign [$input getAvgXY] found x y
+    set name clkmacro_delay_$macro_delays
+    insert_buffer \
+      -buffer_cell BUFx2_ASAP7_75t_$primary_vt \
+      -load_pins   [list [sta::find_pin [$input getName]]] \
+      -location    [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name $name \
+      -net_name    ${name}_net
+    estimate_parasitics -placement
+    incr macro_delays
+  }
+  utl::info FLW 124 [format "%s: %d delay buffers, pins %.1f ps before the flops' mean %.1f ps" \
+                       [$buffer getName] $step [expr { $flop_mean - [clock_latency $pin] }] $flop_mean]
+}
 
 lassign [sink_latencies $macro_pins] flops macros
 set tree_flop_mean [mean $flops]

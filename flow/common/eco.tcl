@@ -48,6 +48,109 @@ proc slack_lines { report label } {
 }
 slack_lines $report before
 
+# -----------------------------------------------------------------------------
+# Drivers of pins over the slew limit on the extraction
+# -----------------------------------------------------------------------------
+# Six beat_data flop D pins stayed at up to 365 ps against 320 ps at SS
+# through three rounds (run T25). Each pair hangs on a 40 fF, 4 kohm wire
+# from a BUFx2, and repair_design, which runs once global routing is
+# incremental, found such nets but put its buffers elsewhere. The extraction
+# holds every wire as routed, so a buffer or inverter that drives a pin over
+# its limit is sized up here, one drive step at a time on the same wires,
+# until each of its loads is under the limit less ECO_SLEW_DRIVER_MARGIN
+# percent. Legalization and routing then take it as a resized cell.
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set found {}
+  foreach {line name limit slew} [regexp -all -inline -line \
+                                    {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)$} $text] {
+    lappend found [list $name $limit $slew]
+  }
+  return $found
+}
+
+proc drive_steps { master } {
+  if { ![regexp {^(BUF|INV)x.*_ASAP7_75t_(\S+)$} [$master getName] -> kind vt] } {
+    return {}
+  }
+  set steps {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if { ![string match ${kind}x*_ASAP7_75t_$vt $name] } {
+        continue
+      }
+      set barred 0
+      foreach pattern $::dont_use_cells {
+        if { [string match $pattern $name] } {
+          set barred 1
+        }
+      }
+      if { !$barred && [$other getWidth] > [$master getWidth] } {
+        lappend steps [list [$other getWidth] $other]
+      }
+    }
+  }
+  return [lmap step [lsort -integer -index 0 $steps] {lindex $step 1}]
+}
+
+proc upsize_slew_drivers { margin } {
+  set drivers [dict create]
+  foreach entry [slew_violators] {
+    lassign $entry name limit slew
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" } {
+      utl::warn FLW 118 "slew violator $name not found"
+      continue
+    }
+    if { [catch { set net [[sta::sta_to_db_pin $pin] getNet] }] } {
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    }
+    if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+      utl::warn FLW 119 "slew violator $name has no driving cell"
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set pins [list $pin]
+    if { [dict exists $drivers [$inst getName]] } {
+      set pins [concat [lindex [dict get $drivers [$inst getName]] 3] $pin]
+    }
+    dict set drivers [$inst getName] [list $inst $net [expr { $limit * (1.0 - $margin / 100.0) }] $pins]
+  }
+  set resized 0
+  dict for {name entry} $drivers {
+    lassign $entry inst net target violators
+    set start [[$inst getMaster] getName]
+    # The violating pins themselves, top-level ports among them, and every
+    # other load of the net
+    set loads $violators
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lappend loads [sta::find_pin [$iterm getName]]
+      }
+    }
+    set worst 0.0
+    set steps [drive_steps [$inst getMaster]]
+    if { ![llength $steps] } {
+      utl::warn FLW 120 "$name ($start) drives a pin over the slew limit and is no buffer or inverter; left to repair_design"
+      continue
+    }
+    foreach master $steps {
+      $inst swapMaster $master
+      set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+      if { $worst <= $target } {
+        break
+      }
+    }
+    incr resized
+    utl::info FLW 121 [format "%s sized from %s to %s, worst load slew %.1f ps (target %.1f ps)" \
+                         $name $start [[$inst getMaster] getName] $worst $target]
+  }
+  return $resized
+}
+
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -58,6 +161,13 @@ set locations [dict create]
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# Drivers over the slew limit on the extraction are sized up first, on the
+# wires as routed; their cells are then legalized and rerouted as resized
+set slew_driver_margin [expr { [info exists ::env(ECO_SLEW_DRIVER_MARGIN)] ? $::env(ECO_SLEW_DRIVER_MARGIN) : 10 }]
+set slew_drivers [upsize_slew_drivers $slew_driver_margin]
+puts $report [format "slew_drivers_resized     %d" $slew_drivers]
+
 
 # Slew is repaired first, since extraction showed signal nets over the limit
 # that global routing parasitics had passed (run L07)
@@ -77,13 +187,18 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -
 if { [llength [info procs level_hold_begin]] } {
   level_hold_begin
 }
+set cells_before_hold [llength [$block getInsts]]
 repair_hold $::env(ECO_HOLD_MARGIN_PS)
+set hold_cells_added [expr { [llength [$block getInsts]] - $cells_before_hold }]
 if { [llength [info procs level_hold_end]] } {
   level_hold_end
 }
 # Hold buffers come after the slew repair, and two of the top's second round
-# drove past the limit (run T20), so a level can repair slew once more
-if { [info exists ::env(ECO_SLEW_AFTER_HOLD)] && $::env(ECO_SLEW_AFTER_HOLD) } {
+# drove past the limit (run T20), so a level can repair slew once more. It
+# runs only on new hold buffers: in run L13's second round, which had found
+# nothing to repair, it stopped with RSZ-0074 (no global route to a net's
+# pins) on a net that no step had touched.
+if { [info exists ::env(ECO_SLEW_AFTER_HOLD)] && $::env(ECO_SLEW_AFTER_HOLD) && $hold_cells_added > 0 } {
   repair_design
 }
 

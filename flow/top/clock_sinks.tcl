@@ -201,7 +201,7 @@ proc balance_levels { block inner prefix refresh } {
   set spine_names [dict get $groups spine]
   set lane_names  [dict get $groups lanes]
   set clock_net   [$block findNet clk]
-  # The hub drives the buffers beside the lane pins
+  # The hub drives the buffers that feed the cells at the lane pins
   lassign [split [lindex $lane_names 0] /] lane_name
   set lane_buffer [[[[$block findInst $lane_name] findITerm clk] getNet] getFirstOutput]
   set hub [[[[[$lane_buffer getInst] findITerm A] getNet] getFirstOutput] getInst]
@@ -269,6 +269,11 @@ proc balance_lane_pins { block threshold prefix refresh } {
       lassign [split $name /] lane_name
       set lane_buffer [[[[$block findInst $lane_name] findITerm clk] getNet] getFirstOutput]
       set input [[$lane_buffer getInst] findITerm A]
+      # The cell at the pin keeps its sharp input edge: the delay goes ahead
+      # of the buffer that feeds it
+      if { [string match clkpin_* [[$lane_buffer getInst] getName]] } {
+        set input [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+      }
       lassign [$input getAvgXY] found x y
       set buffer $prefix$delays
       insert_buffer \

@@ -247,7 +247,22 @@ estimate_parasitics -placement
 # The four lane pins face each other across the spine at mid-height, so one
 # hub between them and a buffer beside each pin give them equal latency. The
 # branch leaves the port net ahead of the spine tree.
+#
+# The lane is timed alone with an ideal edge into the driving cell that its
+# SDC sets on clk. Driven by a BUFx12f with a 39 ps edge from the hub, each
+# lane's latency came out 6.9 to 7.8 ps longer in place than alone at FF
+# (run T25). Each pin is now driven by that same cell beside it, whose input
+# a BUFx12f a few um away keeps sharp, so that the lane sees in place the
+# edge it was timed with.
 set lane_buffer BUFx12f_ASAP7_75t_$primary_vt
+set lane_sdc [expr { [info exists ::env(LANE_CLOCK_SDC)] ? $::env(LANE_CLOCK_SDC) : "constraints/pme_lane_common.sdc" }]
+set stream [open $lane_sdc]
+set lane_sdc_text [read $stream]
+close $stream
+if { ![regexp -line {^set_driving_cell -lib_cell (\S+)\s+-pin \S+\s+\[get_ports clk\]} $lane_sdc_text -> pin_driver] } {
+  utl::error FLW 122 "no driving cell for clk in $lane_sdc"
+}
+utl::info FLW 123 "lane clock pins driven by $pin_driver, the driving cell of clk in $lane_sdc"
 foreach iterm $lane_pins {
   $iterm connect $clock_net
 }
@@ -259,19 +274,23 @@ set hub_y 0.0
 foreach iterm $lane_pins {
   lassign [pin_location $iterm] pin_x pin_y
   set box [[$iterm getInst] getBBox]
-  if { $pin_x > ([$box xMin] + [$box xMax]) / 2.0 / $dbu } {
-    set buffer_x [expr { $pin_x + 2.0 }]
-  } else {
-    set buffer_x [expr { $pin_x - 2.0 }]
-  }
-  set name clklane_[[$iterm getInst] getName]
+  set side [expr { $pin_x > ([$box xMin] + [$box xMax]) / 2.0 / $dbu ? 1.0 : -1.0 }]
+  set lane_name [[$iterm getInst] getName]
+  insert_buffer \
+    -buffer_cell $pin_driver \
+    -load_pins   [sta::find_pin [$iterm getName]] \
+    -location    [list [expr { $pin_x + $side * 1.0 }] $pin_y] \
+    -buffer_name clkpin_$lane_name \
+    -net_name    clkpin_${lane_name}_net
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  set buffer_x [expr { $pin_x + $side * 4.0 }]
   insert_buffer \
     -buffer_cell $lane_buffer \
-    -load_pins   [sta::find_pin [$iterm getName]] \
+    -load_pins   [sta::find_pin [$driver getName]/A] \
     -location    [list $buffer_x $pin_y] \
-    -buffer_name $name \
-    -net_name    ${name}_net
-  lappend lane_buffers [[[$iterm getNet] getFirstOutput] getInst]
+    -buffer_name clklane_$lane_name \
+    -net_name    clklane_${lane_name}_net
+  lappend lane_buffers [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
   set hub_x [expr { $hub_x + $buffer_x / 4.0 }]
   set hub_y [expr { $hub_y + $pin_y / 4.0 }]
 }

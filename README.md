@@ -21,23 +21,28 @@ of a set by stamps of that set alone (doc/interface.rst, section 3.4), since a l
 newer record once it wrapped. The floorplans take the frozen outlines as fixed values: lane
 104.004 x 177.390 um, die 238.248 x 361.260 um (86,069.5 um2).
 
-The lane is **signed off at its level** on the current RTL (run L12, SIGNOFF PASS, 28 checks), rebuilt
-from synthesis into an empty build folder with the same figures as run L11. The top is **not signed off**
-on the current RTL. Run T24 had left 183 route violations after its second ECO round; an incremental ECO
-route that ends with violations now routes every signal net again. Run T25, the top on L12's views, ended
-its three ECO rounds with no route violation, and its sign-off run gave SIGNOFF FAIL with 27 checks passed:
-setup +15.7 ps and hold +3.8 ps, DRC and LVS passed, but six flop D pins on `beat_data` read up to 365 ps
-against the 320 ps slew limit (electrical), and static IR stays open on the `tool:` row. Flat timing of
-both levels met setup, hold, skew, insertion and every lane port budget, but each lane's clock latency at
-FF is 6.9 to 7.8 ps off the lane alone against 5 ps. Every open item stands in `signoff/pending` with its
-figures and cause, and runs/r13_closure.rst and runs/r14_rebuild.rst record the runs. Release 1.0 has not
-been made.
+The table below gives the figures of lane run L12 and top run T25 and their sign-off runs, made by the
+scripts of commits 30fa49a and 954ad50. The scripts of this commit change three things that those runs
+showed (runs/r15_entry_slew.rst): the lane's clock entry stands beside its `clk` pin and the top drives
+each lane pin with the lane SDC's driving cell, so that a lane's clock latency is the same alone and in
+place; an ECO round first sizes up the drivers of pins over the slew limit on the extraction, which
+cleared T25's six `beat_data` slew pins in trial T27; and a macro clock buffer more than 40 ps before the
+flops' mean gets delay buffers, which took the lane's own clock spread from 103.1 ps (L13) to 75.1 ps
+(L14). Flat timing now counts a lane's in-place latency from the output of the cell that drives its pin,
+since OpenSTA gives the lane alone only its driving cell's load-dependent delay.
 
-The lane figures come from run L12 and its sign-off run on commit 30fa49a, and the function figures from
-run F03, all on the RTL and testbench of this commit. The top figures come from run T25 on commit 954ad50's scripts, except the static IR drop, which comes
-from run T21 on the RTL of commit 976211b and is marked as such. Surviving mutants: one of 20 control mutants at the lane
-(`pme_lane_lookup.sv`, the skid's load enable, which is redundant, since the table output cannot change
-while the skid is valid); none at the top.
+On these scripts the lane was rebuilt from its tree stage as run L14, and is **signed off at its level**:
+SIGNOFF PASS, 28 checks, setup +8.6 ps, hold +8.4 ps, 50.861 mW (runs/signoff.csv, written by that run);
+`make check-targets` gives utilization 54.85%, hold buffers 7.32% and SLVT 16.18% of its cells, all
+passed. The top on L14's views (T29) was running when this commit was made, so the top is **not signed
+off on this commit's scripts**. Every open item stands in `signoff/pending`; release 1.0 has not been
+made.
+
+The lane figures in the table come from run L12 and its sign-off run on commit 30fa49a, and the function
+figures from run F03. The top figures come from run T25 on commit 954ad50's scripts, except the static IR
+drop, which comes from run T21 on the RTL of commit 976211b and is marked as such. Surviving mutants: one
+of 20 control mutants at the lane (`pme_lane_lookup.sv`, the skid's load enable, which is redundant,
+since the table output cannot change while the skid is valid); none at the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
