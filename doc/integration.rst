@@ -39,11 +39,11 @@ Manifest   One file                      Size, checksum, run and commit of every
 ====================
 
 ``clk`` enters at the north edge at the spine and runs at 1.125 GHz. Flat timing of both levels with
-extracted parasitics (run T25 on lane run L12) puts every one of the 22,221 core flip-flops and macro
-clock pins at most 547.9 ps after the pin at SS, all within 91.7 ps, and at most 335.9 ps after it at FF,
-within 63.6 ps. The limits are 600 ps of insertion delay and 100 ps of skew. The mean clock arrival at the
-engine's 3,835 ``clk`` port registers is 451.4 ps at SS and 272.8 ps at FF, and at its 85 ``reg_clk``
-registers 287.6 ps and 168.4 ps (``make budget-report``, run T25).
+extracted parasitics (run T29 on lane run L14) puts every one of the 22,221 core flip-flops and macro
+clock pins at most 567.7 ps after the pin at SS, all within 86.5 ps, and at most 345.1 ps after it at FF,
+within 59.9 ps. The limits are 600 ps of insertion delay and 100 ps of skew. The mean clock arrival at the
+engine's 3,835 ``clk`` port registers is 473.7 ps at SS and 284.6 ps at FF, and at its 85 ``reg_clk``
+registers 299.9 ps and 177.0 ps (``make budget-report``, run T29).
 
 The port budgets of section 3 count from that mean arrival. The chip's tree must therefore drive the
 ``clk`` pin like one sink whose insertion delay is the engine's mean port register arrival, so that the
@@ -133,3 +133,28 @@ of each lane, bits 16 to 18 the spine's ``clk`` chains and bit 19 the ``reg_clk`
 Pachanga-PME Interface Specification, section 10. No chain mixes clocks, so no lockup latch is needed
 between them. The limit is 1,300 flip-flops per chain. Shift runs with ``scan_en`` and ``test_mode``
 high and both clocks at 100 MHz, and the exact chain lengths are read from the scan netlist.
+
+
+8. Skew, Insertion and View Accuracy
+====================================
+
+``make handoff`` writes the whole skew and insertion reports of flat timing (``clock_arrival_ss.txt`` and
+``clock_arrival_ff.txt``, every core sink with its late and early arrival) and the budget report. The
+excerpt below is from run T29 on lane run L14 (``budget_report.txt``, section 1): the rising clock's
+arrival at the 22,221 core sinks, flip-flops of both levels and macro clock pins, from the ``clk`` pin in
+functional mode, in ps.
+
+::
+
+   corner  sinks  late min      mean       max    skew early min      mean       max
+   SS      22221     481.2     525.0     567.7    86.5     423.8     456.8     498.2
+   FF      22221     285.2     313.4     345.1    59.9     251.1     274.6     304.2
+
+Each lane's latency from its ``clk`` pin is within 1.0 ps of the lane alone in all four placements at SS
+and FF (``flat_timing_func_ss.txt`` and ``_ff.txt``, section 3).
+
+The Liberty check compares the views' port arcs with flat timing of the routed levels. The lane's views
+are within 5 ps at SS and FF. The top's views are not: in run T29 the scan outputs' late clock-to-output
+in ``pme_top_ss.lib`` is up to 17.4 ps earlier than flat timing, and ``scan_in`` setup and hold are up to
+6.7 and 9.0 ps off; at FF up to 15.4 ps, and one ``reg_rdata`` output 6.45 ps. A chip that times its scan
+ports from the view should add that margin until the cause is found (open item ``liberty_check``).

@@ -232,3 +232,98 @@ L14's sign-off run (``make signoff-lane``):
 
     SIGNOFF PASS pme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     power_mw=50.861 cell_area_um2=3715.3 setup_slack_ns=0.008606 hold_slack_ns=0.008379
+
+6. T29: the Top on L14
+======================
+
+T29 is the top from its floorplan on L14's views, with the scripts of this record. At the tree stage the
+lane pins are driven by BUFx4_ASAP7_75t_R (FLW-0123); global routing balanced the four lane pins to 1.9 ps
+with four delay buffers and read a core skew of 85.4 ps. The first ECO round sized 33 inverters and
+buffers on the extraction and routed every signal net (17,755), the second rerouted 147 nets after sizing
+2 drivers, and the third stopped, on its first try, in the slew repair after hold with the same RSZ-0074
+as L13 (``load_slew3021/Y``, "found route to 1 pins, expected 24"). That repair now goes on without the
+step when it stops (FLW-0125); the stages that had ended were kept (their files' dates were brought
+forward, since the change does not reach a round that ran to its end), and the third round ran again,
+rerouting 28 nets. Every round ended with no route violation. The final database's report:
+
+::
+
+    setup_wns_SS_ps      12.6
+    hold_wns_FF_ps        5.0
+    core_skew_ps         85.8
+    cells 17545, hold_buffers 3134, cell_area_um2 2843.1, hold_buffer_share_pct 8.04
+
+The flow's final electrical report lists no pin over a limit.
+
+Flat timing of both levels (``make flat-timing``, inside ``make handoff``) passed every check at SS and FF
+in both modes (``FLAT TIMING PASS``):
+
+::
+
+    func SS   setup WNS 10.2 ps, hold 7.1 ps; skew 86.5 ps, insertion 567.7 ps over 22,221 sinks
+    func SS   latency off the lane alone +0.7 to +1.0 ps (limit 5.0), every lane port budget met
+    func FF   setup 184.1 ps, hold WNS 5.0 ps; skew 59.9 ps, insertion 345.1 ps
+    func FF   latency off the lane alone +0.7 to +0.9 ps, every lane port budget met
+    shift     every scan budget and path met at SS and FF
+
+The ``scan_in`` minimum budgets that T28's routed stage had missed are met with 41.6 ps or more at FF:
+L14's lane range no longer pulls the top's balance, and T29's ECO rounds ran. ``make check-targets`` on
+L14 and T29: lane utilization 54.85%, hold buffers 7.32% (lane) and 8.04% (top), SLVT 16.18% and 9.37%,
+channels 2.136 to 2.202 um with no cell in them (all passed). ``make scan-shift``: SCAN PASS, 20 chains,
+1,379 shift cycles.
+
+=============================  ================  ================  ================
+Figure                         T25 on L12        T29 on L14        Target
+=============================  ================  ================  ================
+Top setup, hold, flow (ps)     +19.3, +3.8       +12.6, +5.0       >= 0
+Top slew pins over 320 ps      6                 0                 0
+Flat setup SS, hold FF (ps)    +13.1, +3.8       +10.2, +5.0       >= 0
+Flat skew SS, FF (ps)          91.7, 63.6        86.5, 59.9        <= 100
+Flat insertion SS (ps)         547.9             567.7             <= 600
+Lane latency SS, FF (ps)       +2.7, +7.8 [1]    +1.0, +0.9        within 5
+Lane utilization               55.0003%          54.85%            51 to 55%
+Hold buffers, lane and top     8.08%, 7.95%      7.32%, 8.04%      < 10%
+=============================  ================  ================  ================
+
+[1] Counted from the input of the pin's driver; from its output, as now, T25 reads -2.3 and +4.3 ps.
+
+T29's sign-off run (``make signoff-top``, after L14's):
+
+::
+
+    SIGNOFF OPEN pme_top (not signed off): 28 passed; open: ir
+    fail drop/VDD: 4.3869 % (at most 2), 30.7 mV at u_lane0 (54.288, 270.425) [open: tool: ...]
+    setup_slack_ns=0.012725 hold_slack_ns=0.005005 power_mw=226.99 cell_area_um2=2843.1
+
+Electrical, DRC (3,282 s), LVS, routing, clocks (16 of 16), gate-level simulation, coverage (99.8% of
+lines, 99.6% of branches) and mutants (30 of 30, 20 of 20 in control) passed. ``make ir-spread`` on its
+power: VDD 0.974%, VSS 0.856% (321.4 mA), IR SPREAD PASS.
+
+7. Hand-off and Liberty Check
+=============================
+
+``make handoff HANDOFF_LANE_RUN=L14 HANDOFF_TOP_RUN=T29`` ran end to end for the first time: the top's
+views, flat timing, the budget report, the Liberty check (the four runs side by side, about 45 minutes) and the
+collection into ``build/handoff/`` with its manifest. The Liberty check passed the lane's views at SS and
+FF, and failed the top's:
+
+::
+
+    SS   clock_to_output_late  -17.36 to -0.16 ps   setup 0.00 to 6.66   hold -8.97 to 0.01   FAIL 88 arcs
+    FF   clock_to_output_late  -15.36 to -0.17 ps   setup 0.00 to 5.48   hold -6.39 to 0.01   FAIL 74 arcs
+    scan_out[8] clk clock_to_output_late fall: view 452.83, flat 468.19, off by -15.36   (FF)
+
+Of the 40 arcs each report lists, all are scan ports but ``reg_rdata[19]`` at FF (-6.45 ps). T25's views
+had failed the same way (-14.5 ps at SS), so the lane's new clock entry was not the cause. The cause was
+not found in this session.
+
+8. Not Run or Open
+==================
+
+- ``make signoff`` and ``make handoff`` were not run from a clean checkout. L14 ran from the lane's tree
+  stage on L12's placement, and T29 from its floorplan, in this machine's build folder; T29's third ECO
+  round ran again after FLW-0125 was added, with the earlier stages' file dates brought forward.
+- Release 1.0 was not made.
+- The ``pme_top:ir`` row stays: signoff 1.6d still lumps each lane's current at one node.
+- The top's Liberty views fail the Liberty check on the scan ports (section 7).
+- T27 and T28 were not signed off; T28's ECO rounds were stopped.

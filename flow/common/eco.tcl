@@ -198,8 +198,13 @@ if { [llength [info procs level_hold_end]] } {
 # runs only on new hold buffers: in run L13's second round, which had found
 # nothing to repair, it stopped with RSZ-0074 (no global route to a net's
 # pins) on a net that no step had touched.
+# In run T29's third round it stopped with RSZ-0074 as well, on a slew buffer's
+# net that the hold repair had loaded; the round then goes on without it, and
+# the next extraction judges the new buffers' slew.
 if { [info exists ::env(ECO_SLEW_AFTER_HOLD)] && $::env(ECO_SLEW_AFTER_HOLD) && $hold_cells_added > 0 } {
-  repair_design
+  if { [catch { repair_design } message] } {
+    utl::warn FLW 125 "slew repair after hold stopped ($message); the round goes on without it"
+  }
 }
 
 # Cells that the repair left alone are locked while the new and resized ones

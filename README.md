@@ -10,7 +10,7 @@ four table macros and a two-way offset join.
 
 <img src="doc/images/top_route.png" alt="Routed top level: four lanes around the spine" width="300">
 
-*Routed top level (run T25), written by `make top-route-image` from
+*Routed top level (run T29), written by `make top-route-image` from
 the final database: the four lane outlines under the top's M7 straps, and the spine's routing on M2 to M7
 with the passing-bus fences at both ends.*
 
@@ -21,52 +21,53 @@ of a set by stamps of that set alone (doc/interface.rst, section 3.4), since a l
 newer record once it wrapped. The floorplans take the frozen outlines as fixed values: lane
 104.004 x 177.390 um, die 238.248 x 361.260 um (86,069.5 um2).
 
-The table below gives the figures of lane run L12 and top run T25 and their sign-off runs, made by the
-scripts of commits 30fa49a and 954ad50. The scripts of this commit change three things that those runs
-showed (runs/r15_entry_slew.rst): the lane's clock entry stands beside its `clk` pin and the top drives
-each lane pin with the lane SDC's driving cell, so that a lane's clock latency is the same alone and in
-place; an ECO round first sizes up the drivers of pins over the slew limit on the extraction, which
-cleared T25's six `beat_data` slew pins in trial T27; and a macro clock buffer more than 40 ps before the
-flops' mean gets delay buffers, which took the lane's own clock spread from 103.1 ps (L13) to 75.1 ps
-(L14). Flat timing now counts a lane's in-place latency from the output of the cell that drives its pin,
-since OpenSTA gives the lane alone only its driving cell's load-dependent delay.
+The lane and the top were built again on the scripts of this commit (runs/r15_entry_slew.rst): the
+lane's clock entry stands beside its `clk` pin and the top drives each lane pin with the lane SDC's
+driving cell, so that a lane's clock latency is the same alone and in place; an ECO round first sizes up
+the drivers of pins over the slew limit on the extraction, which cleared run T25's six `beat_data` slew
+pins; and a macro clock buffer more than 40 ps before the flops' mean gets delay buffers, which took the
+lane's own clock spread from 103.1 ps (L13) to 75.1 ps (L14). Flat timing counts a lane's in-place
+latency from the output of the cell that drives its pin, since OpenSTA gives the lane alone only its
+driving cell's load-dependent delay.
 
-On these scripts the lane was rebuilt from its tree stage as run L14, and is **signed off at its level**:
-SIGNOFF PASS, 28 checks, setup +8.6 ps, hold +8.4 ps, 50.861 mW (runs/signoff.csv, written by that run);
-`make check-targets` gives utilization 54.85%, hold buffers 7.32% and SLVT 16.18% of its cells, all
-passed. The top on L14's views (T29) was running when this commit was made, so the top is **not signed
-off on this commit's scripts**. Every open item stands in `signoff/pending`; release 1.0 has not been
-made.
+The lane is **signed off at its level** (run L14, SIGNOFF PASS, 28 checks). The top on L14's views (run
+T29) gave SIGNOFF OPEN with 28 checks passed and only `ir` open, on its `tool:` row: setup +12.7 ps, hold +5.0 ps, electrical (the slew pins of T25 are gone), DRC, LVS, clocks, gate-level simulation and mutants all passed. Flat timing of both levels passes every check at SS and FF in both modes: setup
++10.2 ps, hold +5.0 ps, skew 86.5 ps, insertion 567.7 ps, each lane's latency within 1.0 ps of the lane
+alone, and every lane port budget met. `make check-targets` and `make scan-shift` pass at both levels.
+Static IR drop at the top stays open on the `tool:` row: `signoff` 1.6d still puts each lane's current at one node (4.3869% on VDD), and `make ir-spread`, which spreads it along the lane's straps, reads 0.974% on VDD and 0.856% on VSS on T29's power, under the 2% limit. `make handoff HANDOFF_LANE_RUN=L14 HANDOFF_TOP_RUN=T29` ran end to end and wrote `build/handoff/` with its manifest; its Liberty check passes the lane's views and fails the top's at SS and FF on the scan ports, whose late clock-to-output in the view is up to 17.4 ps earlier than flat timing (open, cause not found). Every open item stands in `signoff/pending` with its figures and cause. Release
+1.0 has not been made: the figures come from runs on this machine's build folder, not from `make
+signoff` on a clean checkout.
 
-The lane figures in the table come from run L12 and its sign-off run on commit 30fa49a, and the function
-figures from run F03. The top figures come from run T25 on commit 954ad50's scripts, except the static IR
-drop, which comes from run T21 on the RTL of commit 976211b and is marked as such. Surviving mutants: one
-of 20 control mutants at the lane (`pme_lane_lookup.sv`, the skid's load enable, which is redundant,
-since the table output cannot change while the skid is valid); none at the top.
+All figures below come from the scripts of commit 89f6a80 and the final Makefile and ECO scripts of this
+commit: the lane's from run L14 (the lane's tree stage onward, on the placement of L12, whose synthesis
+and placement scripts are unchanged), the top's from run T29, the function figures from L14's and T29's
+sign-off runs, and the flat figures from `make flat-timing` on L14 and T29. Surviving mutants: one of 20
+control mutants at the lane (`pme_lane_lookup.sv`, the skid's load enable, which is redundant, since the
+table output cannot change while the skid is valid); none at the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +9.1 ps setup at SS, extracted (sign-off slack, passed) | L12 |
-| Hold, lane | no violation at SS and FF | +8.0 ps worst at FF, extracted (sign-off slack, passed) | L12 |
-| Core clock, top | as above | +15.7 ps at SS (sign-off slack, passed), +13.1 ps flat | T25 |
-| Hold, top | no violation at SS and FF | +3.8 ps at FF (sign-off slack and flat, passed) | T25 |
-| Throughput | at least 144 Gb/s | 144.14 Gb/s | F03 |
-| Candidate latency without contention | at most 21 cycles | 18 cycles | F03 |
-| Coverage | 90% of lines and branches | lane 99.7% and 99.4%, top 99.8% and 99.6% | F03 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 100% and 95%, top 100% and 100% | F03 |
-| Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,404 after synthesis, 24,790 routed, 4 offsets | L12 |
-| Hold buffers | under 10% of cell area | lane 8.08%, top 7.95% (`make check-targets`) | L12, T25 |
-| SLVT share | at most 25% of cells | lane 15.69%, routed | L12 |
-| Lane utilization | 54% | 55.0003% routed, 0.15 um2 over the check's 55% bound (open) | L12 |
-| Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them | T25 |
-| Scan chains | at most 1,300 flops, no mixed clocks | lane 1,147 in each of 4; spine 1,277 to 1,279 and 85 | L12, T25 |
-| Scan shift | a pattern through every chain | 20 of 20 chains, 1,379 shift cycles (`make scan-shift`) | L12, T25 |
-| Skew and insertion | 100 ps and 600 ps over both levels | flat: 91.7 ps and 547.9 ps at SS, 63.6 ps and 335.9 ps at FF over 22,221 sinks | L12, T25 |
-| Lane latency and port budgets in every placement | latency within 5 ps of the lane alone; ports within their lane SDC budgets | budgets met in func and shift mode; latency +1.5 to +2.7 ps at SS, +6.9 to +7.8 ps at FF (failed) | L12, T25 |
-| Slew | 320 ps signal, 60 ps clock | lane passed; top: 6 pins up to 365.1 ps (failed) | L12, T25 |
-| DRC and LVS | no class of error beyond a stock block's | DRC deck, LVS and routing passed at both levels | L12, T25 |
-| Static IR drop | 1% lane, 2% top | lane passed; top: tool row (4.39% with each lane lumped at one node, T25), own check 0.971% VDD and 0.853% VSS on the earlier RTL, not run on T25 | L12, T21, T25 |
-| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (28 checks); top SIGNOFF FAIL (27 passed, electrical failed, ir open) | L12, T25 |
+| Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +8.6 ps setup at SS, extracted (sign-off slack, passed) | L14 |
+| Hold, lane | no violation at SS and FF | +8.4 ps worst at FF, extracted (sign-off slack, passed) | L14 |
+| Core clock, top | as above | +12.7 ps at SS (sign-off slack, passed), +10.2 ps flat | T29 |
+| Hold, top | no violation at SS and FF | +5.0 ps at FF (sign-off slack, passed), +5.0 ps flat | T29 |
+| Throughput | at least 144 Gb/s | 144.14 Gb/s | L14, T29 |
+| Candidate latency without contention | at most 21 cycles | 18 cycles | L14, T29 |
+| Coverage | 90% of lines and branches | lane 99.7% and 99.4%, top 99.8% and 99.6% | L14, T29 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 100% and 95%, top 100% and 100% | L14, T29 |
+| Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,404 after synthesis, 24,515 routed, 4 offsets | L14 |
+| Hold buffers | under 10% of cell area | lane 7.32%, top 8.04% (`make check-targets`) | L14, T29 |
+| SLVT share | at most 25% of cells | lane 16.18%, top 9.37%, routed | L14, T29 |
+| Lane utilization | 54% | 54.85% routed (9,983.3 of 18,202.1 um2) | L14 |
+| Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them | T29 |
+| Scan chains | at most 1,300 flops, no mixed clocks | lane 1,147 in each of 4; spine 1,277 to 1,279 and 85 | L14, T29 |
+| Scan shift | a pattern through every chain | 20 of 20 chains, 1,379 shift cycles (`make scan-shift`) | L14, T29 |
+| Skew and insertion | 100 ps and 600 ps over both levels | flat: 86.5 ps and 567.7 ps at SS, 59.9 ps and 345.1 ps at FF over 22,221 sinks | L14, T29 |
+| Lane latency and port budgets in every placement | latency within 5 ps of the lane alone; ports within their lane SDC budgets | latency +0.7 to +1.0 ps at SS and FF; every budget met in func and shift mode | L14, T29 |
+| Slew | 320 ps signal, 60 ps clock | passed at both levels (electrical) | L14, T29 |
+| DRC and LVS | no class of error beyond a stock block's | DRC deck, LVS and routing passed at both levels | L14, T29 |
+| Static IR drop | 1% lane, 2% top | lane 0.42% (passed); top: tool row (4.3869% with each lane lumped at one node), own check 0.974% VDD and 0.856% VSS (`make ir-spread`, passed) | L14, T29 |
+| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (28 checks); top SIGNOFF OPEN (28 passed, `ir` open on its `tool:` row) | L14, T29 |
 
 ## Tools
 
@@ -93,7 +94,7 @@ SS and FF with extracted parasitics: skew, insertion, lane latency and port budg
 (the top's static drop with each lane's current along its straps, from the top sign-off run's power). It
 takes hours and runs outside CI. `make handoff HANDOFF_RUN=NAME` then collects both levels' views (GDS,
 LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, flat-timing, budget and Liberty-check reports)
-into `build/handoff/` with a manifest; it has not yet been run end to end.
+into `build/handoff/` with a manifest; it ran end to end on L14 and T29 from this machine's build folder.
 
 ## Layout of the repository
 
