@@ -40,7 +40,16 @@ set data_inputs [get_ports {beat_valid beat_kind[*] beat_data[*] beat_bytes[*] b
 
 # A driving cell on the data inputs would be folded into every setup and
 # hold arc as well, and the top adds its own driver, which made the lane's
-# hold arcs up to 9.8 ps optimistic at FF (run T22). The inputs get the
-# edge of a spine register's output instead.
-set_input_transition 20 $data_inputs
-set_load             4  [all_outputs]
+# hold arcs up to 9.8 ps optimistic at FF (run T22). The pins get the edges
+# that the top gives them instead, in the corner of the session. In flat
+# timing of run T29 the clock pin saw 22, 15 and 11 ps at SS, TT and FF, and
+# the scan inputs 14 to 20, 10 to 15 and 8 to 12 ps. The setup and hold arcs
+# are scalars, so a view written with an ideal clock edge and 20 ps at every
+# corner was up to 9 ps off at the scan inputs, whose first cells are delay
+# cells.
+set clock_edge [dict get {SS 22 TT 15 FF 11} $::env(CORNER)]
+set data_edge  [dict get {SS 20 TT 13 FF 10} $::env(CORNER)]
+
+set_input_transition $clock_edge [get_ports clk]
+set_input_transition $data_edge  $data_inputs
+set_load             4           [all_outputs]

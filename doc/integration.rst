@@ -39,11 +39,11 @@ Manifest   One file                      Size, checksum, run and commit of every
 ====================
 
 ``clk`` enters at the north edge at the spine and runs at 1.125 GHz. Flat timing of both levels with
-extracted parasitics (run T29 on lane run L14) puts every one of the 22,221 core flip-flops and macro
-clock pins at most 567.7 ps after the pin at SS, all within 86.5 ps, and at most 345.1 ps after it at FF,
-within 59.9 ps. The limits are 600 ps of insertion delay and 100 ps of skew. The mean clock arrival at the
-engine's 3,835 ``clk`` port registers is 473.7 ps at SS and 284.6 ps at FF, and at its 85 ``reg_clk``
-registers 299.9 ps and 177.0 ps (``make budget-report``, run T29).
+extracted parasitics (run T31 on lane run L14) puts every one of the 22,221 core flip-flops and macro
+clock pins at most 569.8 ps after the pin at SS, all within 80.8 ps, and at most 346.8 ps after it at FF,
+within 58.8 ps. The limits are 600 ps of insertion delay and 100 ps of skew. The mean clock arrival at the
+engine's 3,835 ``clk`` port registers is 486.0 ps at SS and 290.8 ps at FF, and at its 85 ``reg_clk``
+registers 304.8 ps and 180.1 ps (``make budget-report``, run T31).
 
 The port budgets of section 3 count from that mean arrival. The chip's tree must therefore drive the
 ``clk`` pin like one sink whose insertion delay is the engine's mean port register arrival, so that the
@@ -140,21 +140,24 @@ high and both clocks at 100 MHz, and the exact chain lengths are read from the s
 
 ``make handoff`` writes the whole skew and insertion reports of flat timing (``clock_arrival_ss.txt`` and
 ``clock_arrival_ff.txt``, every core sink with its late and early arrival) and the budget report. The
-excerpt below is from run T29 on lane run L14 (``budget_report.txt``, section 1): the rising clock's
+excerpt below is from run T31 on lane run L14 (``budget_report.txt``, section 1): the rising clock's
 arrival at the 22,221 core sinks, flip-flops of both levels and macro clock pins, from the ``clk`` pin in
 functional mode, in ps.
 
 ::
 
    corner  sinks  late min      mean       max    skew early min      mean       max
-   SS      22221     481.2     525.0     567.7    86.5     423.8     456.8     498.2
-   FF      22221     285.2     313.4     345.1    59.9     251.1     274.6     304.2
+   SS      22221     489.0     527.0     569.8    80.8     423.2     458.5     500.0
+   FF      22221     288.0     314.1     346.8    58.8     251.7     275.3     305.7
 
-Each lane's latency from its ``clk`` pin is within 1.0 ps of the lane alone in all four placements at SS
+Each lane's latency from its ``clk`` pin is within 0.8 ps of the lane alone in all four placements at SS
 and FF (``flat_timing_func_ss.txt`` and ``_ff.txt``, section 3).
 
-The Liberty check compares the views' port arcs with flat timing of the routed levels. The lane's views
-are within 5 ps at SS and FF. The top's views are not: in run T29 the scan outputs' late clock-to-output
-in ``pme_top_ss.lib`` is up to 17.4 ps earlier than flat timing, and ``scan_in`` setup and hold are up to
-6.7 and 9.0 ps off; at FF up to 15.4 ps, and one ``reg_rdata`` output 6.45 ps. A chip that times its scan
-ports from the view should add that margin until the cause is found (open item ``liberty_check``).
+The Liberty check compares the views' port arcs with flat timing of the routed levels, and fails beyond
+5 ps. Both levels' views pass at SS and FF (run T31 on lane run L14). The top's worst arc is the late
+clock-to-output of ``pbuf_out[537]``, 4.88 ps early at FF, and its setup and hold arcs are within 2.72 ps.
+The lane's views are written at the edges that the top gives its pins in each corner (22, 15 and 11 ps
+on ``clk`` at SS, TT and FF), so a lane view used in another top is exact only at those edges. The views
+carry the late clock-to-output alone. The early one of flat timing is up to 21.6 ps earlier at SS
+(``cand_data[1]``), and a chip's hold check at an engine output should take it from the SPEF or the
+netlist rather than from the view.

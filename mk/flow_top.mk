@@ -120,7 +120,9 @@ TOP_LANE_GDS      ?= $(LANE_BUILD)/6_final.gds
 # parasitics. The ECO's incremental detailed route stopped with DRT-1231 on
 # scan flops' SI pins three times (run T17), with and without a free site
 # beside each new cell, so the top's ECO routes every signal net again on the
-# repaired placement, which ended with no violation (run T18).
+# repaired placement, which ended with no violation (run T18). An output
+# more than 40 um from its driver gets a buffer at the port, since the view
+# loses the wire beyond the last cell (run T30).
 TOP_ROUTE_ENV = $(TOP_ENV) \
   THREADS=$(TOP_ROUTE_THREADS) \
   MIN_ROUTING_LAYER=M2 \
@@ -140,7 +142,8 @@ TOP_ROUTE_ENV = $(TOP_ENV) \
   ECO_REROUTE_ALL=1 \
   ECO_SLEW_MARGIN=20 \
   ECO_CLOCK_SLEW_PS=55 \
-  ECO_CLOCK_SPAN_UM=30
+  ECO_CLOCK_SPAN_UM=30 \
+  ECO_PORT_WIRE_UM=40
 
 TOP_ROUTE_OPENROAD = $(TOP_ROUTE_ENV) $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 
@@ -201,9 +204,22 @@ $(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef flo
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
 	  -log $(TOP_BUILD)/logs/5_5_eco.log flow/common/eco.tcl
 
+# The last round's route violations and slew misses are mended on its
+# extraction: the cells that drive the violating nets move beside their
+# loads, slew is repaired once more, and only the nets of changed cells and
+# the violating nets are routed again.
+$(TOP_BUILD)/5_5_eco.spef: $(TOP_BUILD)/5_5_eco.odb flow/common/extract.tcl
+	$(TOP_ROUTE_ENV) EXTRACT_STAGE=5_5_eco $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+	  -log $(TOP_BUILD)/logs/5_5_extract.log flow/common/extract.tcl
+
+$(TOP_BUILD)/5_6_fix.odb: $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_5_eco.spef flow/top/route_fix.tcl $(TOP_FLOW_SDC)
+	CORNERS="SS FF" $(TOP_ROUTE_ENV) FIX_SOURCE=5_5_eco FIX_STAGE=5_6_fix FIX_SLEW_MARGIN=10 \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+	  -log $(TOP_BUILD)/logs/5_6_fix.log flow/top/route_fix.tcl
+
 # Fill, netlist, DEF and parasitics come from one session
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_eco.odb flow/common/finish.tcl
-	$(TOP_ROUTE_ENV) FINISH_SOURCE=5_5_eco $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_6_fix.odb flow/common/finish.tcl
+	$(TOP_ROUTE_ENV) FINISH_SOURCE=5_6_fix $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
 	  -log $(TOP_BUILD)/logs/6_final.log flow/common/finish.tcl
 
 $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb

@@ -5,12 +5,24 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-build lane-handoff signoff-lane signoff-top signoff-checks
+.PHONY: signoff signoff-build lane-handoff signoff-lane signoff-top signoff-checks signoff-runs signoff-sequence
 
 # The top reads the routed lane's views, so the whole build runs with them
 signoff:
 	$(MAKE) LANE_VIEW_STAGE=6_final signoff-build
-	$(MAKE) -k LANE_VIEW_STAGE=6_final signoff-lane signoff-top signoff-checks
+	$(MAKE) -k -j 4 -O LANE_VIEW_STAGE=6_final signoff-runs
+
+# The top's run reads the lane's, and the IR spread reads the top's power.
+# The other own checks read only the final databases, so they run beside the
+# sign-off runs. Every step runs even when one before it fails.
+signoff-runs: signoff-sequence flat-timing check-targets scan-shift
+
+signoff-sequence:
+	@status=0; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) ir-spread || status=1; \
+	exit $$status
 
 signoff-build: lane-handoff top-final
 

@@ -29,16 +29,16 @@ pme_top,bench_measure_end_ns,19405.5
 pme_top,bench_measure_start_ns,18113.4
 pme_top,bench_register_requests_back_to_back,151
 pme_top,bench_throughput_gbps,144.14
-pme_top,cell_area_um2,2843.13
+pme_top,cell_area_um2,2853.5
 pme_top,core_area_um2,83498.3
 pme_top,die_area_um2,86069.5
 pme_top,excepted_endpoints,1002
 pme_top,exceptions,12
-pme_top,hold_slack_ns,0.005005
+pme_top,hold_slack_ns,0.002129
 pme_top,max_delays_ns,0.888
 pme_top,period_ns,0.888
-pme_top,power_mw,226.987
-pme_top,setup_slack_ns,0.012725
+pme_top,power_mw,227.062
+pme_top,setup_slack_ns,0.01484
 pme_top,synth_cells,9877
 pme_top,timed_endpoints,18782
-pme_top,wire_length_um,380432
+pme_top,wire_length_um,380443

@@ -269,6 +269,49 @@ proc move_failing_port_buffers { block } {
   return $moved
 }
 
+# -----------------------------------------------------------------------------
+# Output ports far from their drivers
+# -----------------------------------------------------------------------------
+# write_timing_model gives an output its driver's delay table and loses most
+# of the wire beyond it. The scan outputs' port buffers stood at the lanes,
+# up to 233 um from their ports, where the wire alone took 132 ps and left a
+# 417 ps edge at the port, and the top's view gave their clock to output up
+# to 17.4 ps early against flat timing (run T29). An output whose driver
+# stands more than ECO_PORT_WIRE_UM from its port gets a buffer of its own at
+# the port, and repair_design then repeats the wire ahead of it.
+proc buffer_far_outputs { block buffer_cell limit prefix } {
+  set dbu      [$block getDbUnitsPerMicron]
+  set inserted 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "OUTPUT" || $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found port_x port_y
+    lassign [$driver getAvgXY] found x y
+    set distance [expr { (abs($x - $port_x) + abs($y - $port_y)) / double($dbu) }]
+    if { $distance <= $limit } {
+      continue
+    }
+    set buffer $prefix$inserted
+    insert_buffer \
+      -buffer_cell $buffer_cell \
+      -load_pins   [list [sta::find_pin [$bterm getName]]] \
+      -location    [list [expr { $port_x / double($dbu) }] [expr { $port_y / double($dbu) }]] \
+      -buffer_name $buffer \
+      -net_name    ${buffer}_net
+    incr inserted
+    utl::info FLW 126 [format "%s buffered at its port, %.1f um from its driver %s" \
+                         [$bterm getName] $distance [[$driver getInst] getName]]
+  }
+  utl::info FLW 127 "$inserted output ports buffered at the port"
+  return $inserted
+}
+
 # The first round splits the leaves and buffers the ports, the second one
 # moves the queue's clock pins and failing port buffers
 if { $eco_stage eq "5_3_eco" } {
@@ -281,6 +324,7 @@ if { $eco_stage eq "5_3_eco" } {
   # repair had split between a delay cell and logic, and scan ports that ran
   # straight to a lane or from a flop that also drives logic.
   buffer_port_nets $block BUFx2_ASAP7_75t_$::primary_vt portbuf
+  buffer_far_outputs $block BUFx2_ASAP7_75t_$::primary_vt $::env(ECO_PORT_WIRE_UM) portend
 } else {
   buffer_queue_clocks $block clkqueue_eco
   move_failing_port_buffers $block

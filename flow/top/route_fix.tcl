@@ -1,0 +1,179 @@
+# =============================================================================
+# route_fix.tcl
+# Last route violations of the routed top
+# =============================================================================
+
+source $::env(FLOW_DIR)/common/platform.tcl
+
+set source_stage $::env(FIX_SOURCE)
+set fix_stage    $::env(FIX_STAGE)
+
+read_db $build/$source_stage.odb
+source $platform_dir/setRC.tcl
+
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+foreach name $corners {
+  read_spef -corner $name $build/$source_stage.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# -----------------------------------------------------------------------------
+# Nets in the last round's violations
+# -----------------------------------------------------------------------------
+set stream [open $reports/${source_stage}_drc.rpt]
+set route_drc [read $stream]
+close $stream
+
+set violating [dict create]
+foreach {match names} [regexp -all -inline -line {^violation type: .*\n\s*srcs: (.*)$} $route_drc] {
+  foreach source $names {
+    if { [regexp {^net:(.+)$} $source -> name] } {
+      set net [$block findNet $name]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set violating $name $net
+      }
+    }
+  }
+}
+set report [open $reports/$fix_stage.txt w]
+puts $report [format "violations_before          %d" [regexp -all -line {^violation type} $route_drc]]
+puts $report [format "nets_in_violations         %d" [dict size $violating]]
+
+# -----------------------------------------------------------------------------
+# Drivers far from their one load
+# -----------------------------------------------------------------------------
+# Run T30's third round left 14 violations after it had routed every signal
+# net again, all on two scan nets into the passing bus's south registers.
+# Their hold cells stood 18 and 23 um from the SI pins that they drive, and
+# each net ran one M3 wire down through the fence's full rows, where it met
+# the rails' vias. The rounds' legalization had kept the hold cells out of
+# the fence, whose group they had not joined. A buffer or delay cell with
+# one load on such a net moves beside that load and joins the load's fence,
+# and only the moved cells are legalized.
+global_route -start_incremental
+
+set moved {}
+dict for {name net} $violating {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set inst [$driver getInst]
+  if { ![regexp {^(HB|BUF)} [[$inst getMaster] getName]] || [$inst isFixed] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) }]
+  $inst setLocation $x $y
+  set group [[[lindex $loads 0] getInst] getGroup]
+  if { $group != "NULL" && [$inst getGroup] == "NULL" } {
+    $group addInst $inst
+  }
+  lappend moved $inst
+  utl::info FLW 128 [format "%s moved beside its load %s, %.1f um away" \
+                       [$inst getName] [[[lindex $loads 0] getInst] getName] $distance]
+}
+
+# -----------------------------------------------------------------------------
+# Slew of the last round's hold cells
+# -----------------------------------------------------------------------------
+# The third round's slew repair after its hold repair stopped with RSZ-0074
+# (FLW-0125) in run T30, and four pins on its new cells' nets then read up
+# to 325 ps against 320 ps at SS in sign-off. Slew is repaired once more
+# here, on the round's extraction, where every net is routed.
+repair_design -slew_margin $::env(FIX_SLEW_MARGIN)
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $locations $name]
+       || [dict get $locations $name] != [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    lappend changed $inst
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0 } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $moved {
+  set group [$inst getGroup]
+  if { $group == "NULL" } {
+    utl::info FLW 130 "[$inst getName] legalized outside any fence"
+  } else {
+    utl::info FLW 130 "[$inst getName] legalized in fence [$group getName]"
+  }
+}
+if { [catch { detailed_placement -max_displacement {20 20} } message] } {
+  utl::warn FLW 131 "legalization within 20 um failed ($message), tried again within 100 um"
+  detailed_placement -max_displacement {100 100}
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+puts $report [format "drivers_moved              %d" [llength $moved]]
+puts $report [format "cells_changed              %d" [llength $changed]]
+
+# -----------------------------------------------------------------------------
+# Routing of the moved cells' nets and the violating nets
+# -----------------------------------------------------------------------------
+set touched $violating
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+detailed_route \
+  -output_drc      $reports/${fix_stage}_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -or_seed         1 \
+  -verbose         1
+
+set stream [open $reports/${fix_stage}_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $stream]]
+close $stream
+puts $report [format "nets_rerouted              %d" [dict size $touched]]
+puts $report [format "drc_violations             %d" $violations]
+close $report
+utl::info FLW 129 "[dict size $touched] nets routed again, $violations route violations left"
+
+write_db $build/$fix_stage.odb
