@@ -277,4 +277,5 @@ The worst node is still the single node where the solver puts each lane's whole 
 - The third round's slew repair after hold still stops with RSZ-0074, and the stage of section 2.3 makes
   up for it.
 - Release 1.0 was not made, since ``make signoff`` and ``make handoff`` did not run from a clean checkout
-  of this commit.
+  of this commit. On T31 the hand-off's checks and its collection step (``make handoff-collect``) ran one
+  by one in this machine's build folder, and the manifest gives every check as a pass.

@@ -112,8 +112,10 @@ SS and FF with extracted parasitics: skew, insertion, lane latency and port budg
 (the top's static drop with each lane's current along its straps, from the top sign-off run's power). It
 takes hours and runs outside CI. `make handoff HANDOFF_RUN=NAME` then collects both levels' views (GDS,
 LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, flat-timing, budget and Liberty-check reports)
-into `build/handoff/` with a manifest; it ran end to end on L14 and T29 from this machine's build folder
-and was not run again on T31, whose Liberty check ran on its own (`make liberty-check`). `make signoff`
+into `build/handoff/` with a manifest; it ran end to end on L14 and T29 from this machine's build folder.
+On T31 its checks ran on their own (`make flat-timing`, `make budget-report`, `make liberty-check`) and
+its last step (`make handoff-collect HANDOFF_LANE_RUN=L14 HANDOFF_TOP_RUN=T31`) then wrote the folder,
+with every check's verdict a pass. `make signoff`
 runs the own checks beside the two sign-off runs, and the IR spread after the top's.
 
 ## Layout of the repository
