@@ -214,6 +214,7 @@ $(TOP_BUILD)/5_5_eco.spef: $(TOP_BUILD)/5_5_eco.odb flow/common/extract.tcl
 
 $(TOP_BUILD)/5_6_fix.odb: $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_5_eco.spef flow/top/route_fix.tcl $(TOP_FLOW_SDC)
 	CORNERS="SS FF" $(TOP_ROUTE_ENV) FIX_SOURCE=5_5_eco FIX_STAGE=5_6_fix FIX_SLEW_MARGIN=10 \
+	  FIX_SETUP_MARGIN=5 FIX_HOLD_MARGIN=2 \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
 	  -log $(TOP_BUILD)/logs/5_6_fix.log flow/top/route_fix.tcl
 

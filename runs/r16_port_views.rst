@@ -223,7 +223,7 @@ Lane latency off the lane alone (ps)        +0.7 to +1.0      +0.7 to +0.8
 Mean ``clk`` port register arrival (ps)     473.7, 284.6      486.0, 290.8
 Hold buffers, SLVT share (top)              8.04%, 9.37%      8.15%, 9.37%
 Scan shift                                  20 chains, PASS   20 chains, PASS
-IR spread, VDD and VSS                      0.974%, 0.856%    IRSPREAD
+IR spread, VDD and VSS                      0.974%, 0.856%    0.983%, 0.866%
 ==========================================  ================  ================
 
 Every flat check passes at SS and FF in both modes, and every lane port budget is met in all four

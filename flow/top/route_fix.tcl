@@ -108,6 +108,24 @@ dict for {name net} $violating {
 # here, on the round's extraction, where every net is routed.
 repair_design -slew_margin $::env(FIX_SLEW_MARGIN)
 
+# -----------------------------------------------------------------------------
+# Setup after the last round's hold repair
+# -----------------------------------------------------------------------------
+# In the clean build of commit baf9e47 (run T32) the third round put a fourth
+# HB2xp67 at the input port pbuf_in[405], whose register's hold slack at FF
+# was 4.2 ps against the round's 5 ps margin. Extracted, that path's hold
+# slack rose to 66.8 ps and its setup slack at SS fell to -0.2 ps, since the
+# round had timed the new cell's net from its estimate. Setup is repaired
+# here on the extraction. Buffers are not removed, so that no hold cell
+# goes; the hold repair after it acts only on a path that the setup repair
+# took below the hold margin.
+puts $report [format "setup_wns_before_ps        %.1f" [expr { 1e12 * [sta::worst_slack_cmd max] }]]
+puts $report [format "hold_wns_before_ps         %.1f" [expr { 1e12 * [sta::worst_slack_cmd min] }]]
+repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -setup_margin 0
+puts $report [format "setup_wns_estimate_ps      %.1f" [expr { 1e12 * [sta::worst_slack_cmd max] }]]
+puts $report [format "hold_wns_estimate_ps       %.1f" [expr { 1e12 * [sta::worst_slack_cmd min] }]]
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
