@@ -29,8 +29,9 @@ Netlist    ``6_final.v``, both levels    Final Verilog netlist of each level, wi
 SPEF       One file a level and corner   Extracted parasitics of both levels at SS, TT and FF
 SDC        One file a level and mode     Clocks, port budgets, case analysis and exceptions of the
                                          ``func`` and ``shift`` modes
-Reports    Flat timing, budgets          Clock skew and insertion of both levels flat at SS and FF,
-                                         and the port budgets with the measured clock arrivals
+Reports    Flat timing, budgets,         Clock skew and insertion of both levels flat at SS and FF,
+           Liberty check                 the port budgets with the measured clock arrivals, and
+                                         each view's port arcs against flat timing
 Manifest   One file                      Size, checksum, run and commit of every file above
 =========  ============================  ===========================================================
 
@@ -39,11 +40,11 @@ Manifest   One file                      Size, checksum, run and commit of every
 ====================
 
 ``clk`` enters at the north edge at the spine and runs at 1.125 GHz. Flat timing of both levels with
-extracted parasitics (run T31 on lane run L14) puts every one of the 22,221 core flip-flops and macro
-clock pins at most 569.8 ps after the pin at SS, all within 80.8 ps, and at most 346.8 ps after it at FF,
-within 58.8 ps. The limits are 600 ps of insertion delay and 100 ps of skew. The mean clock arrival at the
-engine's 3,835 ``clk`` port registers is 486.0 ps at SS and 290.8 ps at FF, and at its 85 ``reg_clk``
-registers 304.8 ps and 180.1 ps (``make budget-report``, run T31).
+extracted parasitics (run T33 on lane run L15) puts every one of the 22,221 core flip-flops and macro
+clock pins at most 552.4 ps after the pin at SS, all within 85.8 ps, and at most 349.3 ps after it at FF,
+within 72.7 ps. The limits are 600 ps of insertion delay and 100 ps of skew. The mean clock arrival at the
+engine's 3,835 ``clk`` port registers is 466.3 ps at SS and 279.9 ps at FF, and at its 85 ``reg_clk``
+registers 297.7 ps and 173.4 ps (``make budget-report``, run T33).
 
 The port budgets of section 3 count from that mean arrival. The chip's tree must therefore drive the
 ``clk`` pin like one sink whose insertion delay is the engine's mean port register arrival, so that the
@@ -140,24 +141,24 @@ high and both clocks at 100 MHz, and the exact chain lengths are read from the s
 
 ``make handoff`` writes the whole skew and insertion reports of flat timing (``clock_arrival_ss.txt`` and
 ``clock_arrival_ff.txt``, every core sink with its late and early arrival) and the budget report. The
-excerpt below is from run T31 on lane run L14 (``budget_report.txt``, section 1): the rising clock's
+excerpt below is from run T33 on lane run L15 (``budget_report.txt``, section 1): the rising clock's
 arrival at the 22,221 core sinks, flip-flops of both levels and macro clock pins, from the ``clk`` pin in
 functional mode, in ps.
 
 ::
 
    corner  sinks  late min      mean       max    skew early min      mean       max
-   SS      22221     489.0     527.0     569.8    80.8     423.2     458.5     500.0
-   FF      22221     288.0     314.1     346.8    58.8     251.7     275.3     305.7
+   SS      22221     466.6     504.1     552.4    85.8     403.9     438.5     484.7
+   FF      22221     276.5     303.2     349.3    72.7     242.2     265.4     309.7
 
-Each lane's latency from its ``clk`` pin is within 0.8 ps of the lane alone in all four placements at SS
+Each lane's latency from its ``clk`` pin is within 0.7 ps of the lane alone in all four placements at SS
 and FF (``flat_timing_func_ss.txt`` and ``_ff.txt``, section 3).
 
 The Liberty check compares the views' port arcs with flat timing of the routed levels, and fails beyond
-5 ps. Both levels' views pass at SS and FF (run T31 on lane run L14). The top's worst arc is the late
-clock-to-output of ``pbuf_out[537]``, 4.88 ps early at FF, and its setup and hold arcs are within 2.72 ps.
+5 ps. Both levels' views pass at SS and FF (run T33 on lane run L15). The top's worst arc is the late
+clock-to-output of ``pbuf_out[463]``, 4.72 ps early at FF, and its setup and hold arcs are within 2.22 ps.
 The lane's views are written at the edges that the top gives its pins in each corner (22, 15 and 11 ps
 on ``clk`` at SS, TT and FF), so a lane view used in another top is exact only at those edges. The views
-carry the late clock-to-output alone. The early one of flat timing is up to 21.6 ps earlier at SS
-(``cand_data[1]``), and a chip's hold check at an engine output should take it from the SPEF or the
+carry the late clock-to-output alone. The early one of flat timing is up to 21.1 ps earlier at SS
+(``scan_out[1]``), and a chip's hold check at an engine output should take it from the SPEF or the
 netlist rather than from the view.

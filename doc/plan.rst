@@ -170,7 +170,7 @@ The routed lane and the routed top are shown below side by side.
 
 ==================================  ==================================
 |lane_route|                        |top_route|
-Routed lane (run L14)               Routed top (run T31)
+Routed lane (run L15)               Routed top (run T33)
 ==================================  ==================================
 
 5.1 Lane outline
@@ -262,7 +262,7 @@ Spine rows         23.76 x 356.940 um     440 sites between halos of 1.08 um to 
                                           (8,480.9 um²)
 =================  =====================  ==========================================================
 
-The spine rows hold 2,854 um² of cells (run T31) and the 281 um² queue macro, about 36% of their area, so
+The spine rows hold 2,869 um² of cells (run T33) and the 281 um² queue macro, about 37% of their area, so
 the spine's width is set by wiring rather than area. The north half of the spine carries about 760
 vertical wires (the 544-bit passing bus, 184 ingress wires, clock, reset and test), against 540 M5 and 405
 M7 tracks in 25.92 um before power. Top-level wires that do not fit run on M6 and M7 over the lanes.
@@ -272,7 +272,7 @@ port registers, the slot buffers and the merge lie at mid-height beside the lane
 (R0, pins toward the spine's centre line), the output stage, the second passing-bus stage and the
 ``reg_clk`` logic lie near the south edge. Rows stand only in the spine, so every channel, between lanes
 and between a lane and the die edge, is plain. The routed channels measure 2.136 to 2.202 um with no cell
-in them (run T31), against the 12 um limit.
+in them (run T33), against the 12 um limit.
 
 The top pins are placed by interface as listed below.
 
@@ -321,21 +321,21 @@ registers move later with the lanes. The budget at SS and the measured latencies
 ==================================  =====================  ==========================================  ==========
 Segment                             Budget at SS           Measured                                    Run
 ==================================  =====================  ==========================================  ==========
-Clock pin to each lane ``clk`` pin  170 ps, +/- 15 ps      226.9 to 232.6 ps routed, SS                T31
-Lane pin to lane sinks              310 ps, +/- 45 ps      261.7 to 336.8 ps alone, extracted, SS      L14
-Lane sinks in each placement        Lane alone, +/- 5 ps   +0.7 to +0.8 ps at SS and FF against the    T31
+Clock pin to each lane ``clk`` pin  170 ps, +/- 15 ps      205.8 to 210.1 ps routed, SS                T33
+Lane pin to lane sinks              310 ps, +/- 45 ps      260.0 to 341.5 ps alone, extracted, SS      L15
+Lane sinks in each placement        Lane alone, +/- 5 ps   +0.6 to +0.7 ps at SS and FF against the    T33
                                                            lane alone, flat
-All core sinks, spread              100 ps at most         80.8 ps at SS, 58.8 ps at FF, flat          T31
-Insertion delay                     540 ps at most         569.8 ps at SS, 346.8 ps at FF, flat        T31
+All core sinks, spread              100 ps at most         85.8 ps at SS, 72.7 ps at FF, flat          T33
+Insertion delay                     540 ps at most         552.4 ps at SS, 349.3 ps at FF, flat        T33
 ==================================  =====================  ==========================================  ==========
 
-The lane's sinks spread over 75.1 ps alone (run L14), more than the planned +/- 45 ps. The top therefore
+The lane's sinks spread over 81.5 ps alone (run L15), more than the planned +/- 45 ps. The top therefore
 sets the middle of the spine's range on that of the lanes rather than their means (runs T02 to T10), and
-matches the four lane pins to within a few picoseconds, 5.7 ps routed in run T31. Each lane pin is driven by the cell that the lane's SDC names as the driving cell of ``clk``
+matches the four lane pins to within a few picoseconds, 4.3 ps routed in run T33. Each lane pin is driven by the cell that the lane's SDC names as the driving cell of ``clk``
 (``BUFx4_ASAP7_75t_R``), beside the pin, and the lane's root buffers stand beside the pin inside the lane,
 so that the lane sees in place the edge it was timed with (run record "L13, L14 and T27 to T29"). The
-clock pin to lane pin segment and the insertion delay came out over this plan's budgets (227 to 233 ps
-and 569.8 ps at SS, run T31), since the lane pin's driver and the lane's entry buffers add a stage; the insertion
+clock pin to lane pin segment and the insertion delay came out over this plan's budgets (206 to 210 ps
+and 552.4 ps at SS, run T33), since the lane pin's driver and the lane's entry buffers add a stage; the insertion
 stays within the specification's 600 ps. Flat timing of both levels with extracted
 parasitics (``make flat-timing``) measures the spread over every core flip-flop and macro clock pin of
 both levels, and each lane's latency in its placement against the lane alone. Its budget report gives the
@@ -373,11 +373,11 @@ Inputs are driven by an ``SDFHx1_ASAP7_75t_R`` and the clock pin by a ``BUFx4_AS
 4 fF for setup and 0.7 fF for hold, a spine cell at the halo's edge (0.5 fF of pin and 1 um of wire), which
 gives the earliest output arrival.
 
-Flat timing of run T31 on lane run L14 measures the budgets in every placement. The functional ports take
-at most 218.0 ps outside the lane at SS, and their earliest arrival is 8.0 ps after the minimum at FF
-(``cand_valid`` of ``u_lane0``). The scan inputs take up to 562.7 ps outside the lane and the scan outputs
-up to 551.2 ps at SS, within the 621.6 ps of the split above, and every scan pin meets its minimum with
-57.6 ps or more at FF.
+Flat timing of run T33 on lane run L15 measures the budgets in every placement. The functional ports take
+at most 250.2 ps outside the lane at SS, and their earliest arrival is 17.6 ps after the minimum at FF
+(``cand_data[37]`` of ``u_lane3``). The scan inputs take up to 601.9 ps outside the lane and the scan outputs
+up to 617.7 ps at SS, within the 621.6 ps of the split above, and every scan pin meets its minimum with
+59.1 ps or more at FF.
 
 6.3 Crossings and exceptions
 ----------------------------

@@ -5,7 +5,7 @@ Pachanga-PME Runs
 Each run that decided something is listed below with the stage it reached and its figures. Slack is at SS
 with 5% OCV and 25 ps setup uncertainty. Runs before C01 are before the clock tree (ideal clocks and
 placement parasitics), and hold there is not a sign-off figure. From L01 on, hold is at FF, L01 and L03
-are at global routing parasitics, L05, L07 to L09, L11 to L14, T17 to T25, T27 and T29 to T31 are extracted against the functional SDC (T27
+are at global routing parasitics, L05, L07 to L09, L11 to L15, T17 to T25, T27 and T29 to T33 are extracted against the functional SDC (T27
 after its third ECO round, with no GDS), T01 is after the tree with placement parasitics, and T07, T10, T16 and T28 are at
 global routing parasitics (T28 was stopped in its ECO rounds once L14 replaced its lane). Overflow is
 in gcell edges, and DRC is the detailed router's count (L01 was stopped at 4,710 violations, and T11, T12
@@ -58,6 +58,9 @@ L14    pme_lane  GDS         +8.6      0         +8.4        0           0      
 T29    pme_top   GDS         +12.6     0         +5.0        0           0      2,843      r15_entry_slew.rst
 T30    pme_top   GDS         +12.5     0         +2.0        0           0      2,852      r16_port_views.rst
 T31    pme_top   GDS         +16.1     0         +2.1        0           0      2,854      r16_port_views.rst
+L15    pme_lane  GDS         +8.0      0         +8.5        0           0      3,716      r17_release.rst
+T32    pme_top   GDS         -0.2      -0.2      +5.0        0           0      2,869      r17_release.rst
+T33    pme_top   GDS         +11.2     0         +5.0        0           0      2,869      r17_release.rst
 =====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ========================
 
 Area is the standard-cell area without macros, and n/r marks a figure that was not recorded.
