@@ -82,7 +82,7 @@ lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
 lane-pdn:       $(LANE_BUILD)/3_pdn.odb
 lane-place:     $(LANE_BUILD)/4_place.odb
 lane-views:     $(LANE_BUILD)/pme_lane.lef $(LANE_BUILD)/pme_lane_ss.lib $(LANE_BUILD)/pme_lane_tt.lib \
-                $(LANE_BUILD)/pme_lane_ff.lib
+                $(LANE_BUILD)/pme_lane_ff.lib $(LANE_BUILD)/pme_lane_ss_early.lib $(LANE_BUILD)/pme_lane_ff_early.lib
 
 $(LANE_BUILD)/1_synth.v: $(LANE_RTL) flow/common/synth.tcl flow/common/platform_files.tcl
 	mkdir -p $(LANE_BUILD)/logs
@@ -95,10 +95,16 @@ $(LANE_BUILD)/2_floorplan.odb: $(LANE_BUILD)/1_synth.v flow/common/floorplan.tcl
 $(LANE_BUILD)/3_pdn.odb: $(LANE_BUILD)/2_floorplan.odb flow/common/pdn.tcl flow/lane/pdn.tcl
 	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/3_pdn.log flow/common/pdn.tcl
 
-$(LANE_BUILD)/4_place.odb: $(LANE_BUILD)/3_pdn.odb flow/common/place.tcl flow/common/scan_stitch.tcl \
-                           flow/common/check_macros.tcl flow/common/fences.tcl flow/lane/place_setup.tcl flow/lane/place_spread.tcl \
+# Mirroring runs alone in a session of its own, on the legalized database
+# read from disk, where its result does not depend on the threads before it.
+$(LANE_BUILD)/4_place.odb: $(LANE_BUILD)/3_pdn.odb flow/common/place.tcl flow/common/mirror.tcl \
+                           flow/common/place_finish.tcl \
+                           flow/common/scan_stitch.tcl flow/common/check_macros.tcl flow/common/fences.tcl \
+                           flow/lane/place_setup.tcl flow/lane/place_spread.tcl \
                            $(LANE_FLOW_SDC) constraints/pme_lane_common.sdc constraints/pme_lane_budgets.sdc
 	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/4_place.log flow/common/place.tcl
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/4_place_mirror.log flow/common/mirror.tcl
+	$(LANE_OPENROAD) -log $(LANE_BUILD)/logs/4_place_finish.log flow/common/place_finish.tcl
 
 # Timing of the placed lane in functional mode
 lane-timing: STAGE_SDC = $(LANE_FUNC_SDC)
@@ -131,10 +137,21 @@ $(LANE_BUILD)/pme_lane.lef: $(LANE_VIEW_DB) $(LANE_VIEW_FORCE) flow/common/abstr
 	VIEW=lef $(LANE_VIEW_RUN) -log $(LANE_BUILD)/logs/abstract_lef.log flow/common/abstract.tcl
 	echo $(LANE_VIEW_STAGE) > $(LANE_VIEW_STAMP)
 
-$(LANE_BUILD)/pme_lane_%.lib: $(LANE_VIEW_DB) $(LANE_VIEW_FORCE) flow/common/abstract.tcl $(LANE_VIEWS_SDC)
+$(LANE_BUILD)/pme_lane_%.lib: $(LANE_VIEW_DB) $(LANE_VIEW_FORCE) flow/common/abstract.tcl flow/common/early_view.tcl \
+                              $(LANE_VIEWS_SDC)
 	VIEW=lib CORNER=$(shell echo $* | tr a-z A-Z) $(LANE_VIEW_RUN) -log $(LANE_BUILD)/logs/abstract_$*.log \
 	  flow/common/abstract.tcl
 	echo $(LANE_VIEW_STAGE) > $(LANE_VIEW_STAMP)
+
+# The slow and fast sessions write the early view too. The pattern above would
+# also match an early view with the corner taken as ss_early, so each has a
+# rule of its own without a recipe, and a late view is written again when its
+# early view is missing.
+LANE_EARLY_VIEWS := $(LANE_BUILD)/pme_lane_ss_early.lib $(LANE_BUILD)/pme_lane_ff_early.lib
+
+$(LANE_EARLY_VIEWS): $(LANE_BUILD)/pme_lane_%_early.lib: $(LANE_BUILD)/pme_lane_%.lib ;
+
+$(patsubst %_early.lib,%.lib,$(filter-out $(wildcard $(LANE_EARLY_VIEWS)),$(LANE_EARLY_VIEWS))): lane-view-force
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -187,7 +204,7 @@ $(LANE_BUILD)/5_2_route.spef: $(LANE_BUILD)/5_2_route.odb flow/common/extract.tc
 # had taken 21 minutes, and was stopped too. The round now routes only the
 # nets that it touches; an incremental route that ends with violations still
 # routes every net again (FLW-0115).
-$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_2_route.spef flow/common/eco.tcl \
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_2_route.spef flow/common/eco.tcl flow/common/fences.tcl \
                            flow/common/legalize.tcl flow/common/hold.tcl $(LANE_FLOW_SDC)
 	CORNERS="SS FF" $(LANE_ENV) ECO_SETUP_MARGIN_PS=5 ECO_REROUTE_ALL=0 \
 	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(LANE_BUILD)/logs/5_3_eco.log flow/common/eco.tcl
@@ -201,7 +218,7 @@ $(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_2_route.s
 $(LANE_BUILD)/5_3_eco.spef: $(LANE_BUILD)/5_3_eco.odb flow/common/extract.tcl
 	EXTRACT_STAGE=5_3_eco $(LANE_OPENROAD) -log $(LANE_BUILD)/logs/5_3_extract.log flow/common/extract.tcl
 
-$(LANE_BUILD)/5_4_eco.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_3_eco.spef flow/common/eco.tcl \
+$(LANE_BUILD)/5_4_eco.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_3_eco.spef flow/common/eco.tcl flow/common/fences.tcl \
                            flow/common/legalize.tcl flow/common/hold.tcl $(LANE_FLOW_SDC)
 	CORNERS="SS FF" $(LANE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco ECO_REROUTE_ALL=0 ECO_SLEW_AFTER_HOLD=1 \
 	  ECO_SETUP_MARGIN_PS=2 ECO_HOLD_MARGIN_PS=3 \

@@ -92,8 +92,10 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_LANE_VIEWS) flow/comm
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/common/pdn.tcl flow/top/pdn.tcl
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_pdn.log flow/common/pdn.tcl
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_FLOW_SDC)
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/place_legal.tcl flow/top/scan_stitch.tcl \
+                          $(TOP_FLOW_SDC)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_place.log flow/top/place.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_place_legal.log flow/top/place_legal.tcl
 
 # Report of the placed top at the slow corner, and its picture
 $(TOP_BUILD)/reports/place.txt: $(TOP_BUILD)/4_place.odb flow/top/place_report.tcl $(TOP_FUNC_SDC)
@@ -122,7 +124,8 @@ TOP_LANE_GDS      ?= $(LANE_BUILD)/6_final.gds
 # beside each new cell, so the top's ECO routes every signal net again on the
 # repaired placement, which ended with no violation (run T18). An output
 # more than 40 um from its driver gets a buffer at the port, since the view
-# loses the wire beyond the last cell (run T30).
+# loses the wire beyond the last cell (run T30). Each round's hold cells are
+# sized to their shortfall and join the fence of the flop that they serve.
 TOP_ROUTE_ENV = $(TOP_ENV) \
   THREADS=$(TOP_ROUTE_THREADS) \
   MIN_ROUTING_LAYER=M2 \
@@ -140,6 +143,8 @@ TOP_ROUTE_ENV = $(TOP_ENV) \
   ECO_HOLD_MARGIN_PS=5 \
   ECO_PAD_SITES=1 \
   ECO_REROUTE_ALL=1 \
+  ECO_HOLD_SIZING=1 \
+  ECO_HOLD_FENCES=1 \
   ECO_SLEW_MARGIN=20 \
   ECO_CLOCK_SLEW_PS=55 \
   ECO_CLOCK_SPAN_UM=30 \
@@ -171,7 +176,7 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/common/extract.tcl
 	$(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_2_extract.log flow/common/extract.tcl
 
 # Last violations repaired on the routed database, with extracted parasitics
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl \
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/common/eco.tcl flow/common/fences.tcl \
                           flow/common/legalize.tcl flow/common/hold.tcl flow/common/port_buffers.tcl \
                           flow/top/eco_repair.tcl $(TOP_FLOW_SDC)
 	CORNERS="SS FF" $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log flow/common/eco.tcl
@@ -184,7 +189,7 @@ $(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb flow/common/extract.tcl
 	$(TOP_ROUTE_ENV) EXTRACT_STAGE=5_3_eco $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
 	  -log $(TOP_BUILD)/logs/5_3_extract.log flow/common/extract.tcl
 
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl \
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl flow/common/fences.tcl \
                           flow/common/legalize.tcl flow/common/hold.tcl flow/top/eco_repair.tcl $(TOP_FLOW_SDC)
 	CORNERS="SS FF" $(TOP_ROUTE_ENV) ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco ECO_SLEW_MARGIN=0 ECO_REROUTE_ALL=0 \
 	  ECO_SLEW_AFTER_HOLD=1 \
@@ -197,7 +202,7 @@ $(TOP_BUILD)/5_4_eco.spef: $(TOP_BUILD)/5_4_eco.odb flow/common/extract.tcl
 	$(TOP_ROUTE_ENV) EXTRACT_STAGE=5_4_eco $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
 	  -log $(TOP_BUILD)/logs/5_4_extract.log flow/common/extract.tcl
 
-$(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef flow/common/eco.tcl \
+$(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_4_eco.spef flow/common/eco.tcl flow/common/fences.tcl \
                           flow/common/legalize.tcl flow/common/hold.tcl flow/top/eco_repair.tcl $(TOP_FLOW_SDC)
 	CORNERS="SS FF" $(TOP_ROUTE_ENV) ECO_SOURCE=5_4_eco ECO_STAGE=5_5_eco ECO_SLEW_MARGIN=0 ECO_REROUTE_ALL=0 \
 	  ECO_SLEW_AFTER_HOLD=1 \

@@ -20,7 +20,7 @@ TOP_VIEW_ENV = $(TOP_ENV) \
 TOP_VIEW_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(TOP_VIEW_THREADS) -exit
 
 top-views: $(TOP_VIEW_DIR)/pme_top.lef $(TOP_VIEW_DIR)/pme_top_ss.lib $(TOP_VIEW_DIR)/pme_top_tt.lib \
-           $(TOP_VIEW_DIR)/pme_top_ff.lib
+           $(TOP_VIEW_DIR)/pme_top_ff.lib $(TOP_VIEW_DIR)/pme_top_ss_early.lib $(TOP_VIEW_DIR)/pme_top_ff_early.lib
 
 $(TOP_VIEW_DIR)/pme_top.lef: $(TOP_BUILD)/6_final.odb flow/top/abstract.tcl
 	mkdir -p $(TOP_VIEW_DIR)/logs
@@ -29,12 +29,26 @@ $(TOP_VIEW_DIR)/pme_top.lef: $(TOP_BUILD)/6_final.odb flow/top/abstract.tcl
 # The platform takes the typical corner's macro views from the slow list, so
 # both lists name the lane view of the corner being written.
 $(TOP_VIEW_DIR)/pme_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(LANE_BUILD)/pme_lane_%.lib \
-                               flow/top/abstract.tcl $(TOP_VIEWS_SDC)
+                               flow/top/abstract.tcl flow/common/early_view.tcl $(TOP_VIEWS_SDC)
 	mkdir -p $(TOP_VIEW_DIR)/logs
 	$(TOP_VIEW_ENV) VIEW=lib CORNER=$(shell echo $* | tr a-z A-Z) \
 	  MACRO_LIBS_SS="$(TOP_QUEUE_LIB) $(LANE_BUILD)/pme_lane_$*.lib" \
 	  MACRO_LIBS_FF="$(TOP_QUEUE_LIB) $(LANE_BUILD)/pme_lane_$*.lib" \
 	  $(TOP_VIEW_OPENROAD) -log $(TOP_VIEW_DIR)/logs/abstract_$*.log flow/top/abstract.tcl
+
+# The early views read the lanes' early views, and are checked against the
+# late view of their corner. The pattern above would take an early view's
+# corner as ss_early, so they have a rule of their own.
+TOP_EARLY_VIEWS := $(TOP_VIEW_DIR)/pme_top_ss_early.lib $(TOP_VIEW_DIR)/pme_top_ff_early.lib
+
+$(TOP_EARLY_VIEWS): $(TOP_VIEW_DIR)/pme_top_%_early.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef \
+                    $(LANE_BUILD)/pme_lane_%_early.lib $(TOP_VIEW_DIR)/pme_top_%.lib flow/top/abstract.tcl \
+                    flow/common/early_view.tcl $(TOP_VIEWS_SDC)
+	mkdir -p $(TOP_VIEW_DIR)/logs
+	$(TOP_VIEW_ENV) VIEW=early_lib CORNER=$(shell echo $* | tr a-z A-Z) \
+	  MACRO_LIBS_SS="$(TOP_QUEUE_LIB) $(LANE_BUILD)/pme_lane_$*_early.lib" \
+	  MACRO_LIBS_FF="$(TOP_QUEUE_LIB) $(LANE_BUILD)/pme_lane_$*_early.lib" \
+	  $(TOP_VIEW_OPENROAD) -log $(TOP_VIEW_DIR)/logs/abstract_$*_early.log flow/top/abstract.tcl
 
 $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef: $(LANE_BUILD)/6_final.odb
 
@@ -57,6 +71,13 @@ LIBERTY_CHECK_LANE_FF   ?= $(LANE_BUILD)/pme_lane_ff.lib
 LIBERTY_CHECK_TOP_SS    ?= $(TOP_VIEW_DIR)/pme_top_ss.lib
 LIBERTY_CHECK_TOP_FF    ?= $(TOP_VIEW_DIR)/pme_top_ff.lib
 
+# The early views' clock to output is judged against flat timing's earliest
+# arrival, in the same run as the late view of the corner.
+LIBERTY_CHECK_LANE_SS_EARLY ?= $(LANE_BUILD)/pme_lane_ss_early.lib
+LIBERTY_CHECK_LANE_FF_EARLY ?= $(LANE_BUILD)/pme_lane_ff_early.lib
+LIBERTY_CHECK_TOP_SS_EARLY  ?= $(TOP_VIEW_DIR)/pme_top_ss_early.lib
+LIBERTY_CHECK_TOP_FF_EARLY  ?= $(TOP_VIEW_DIR)/pme_top_ff_early.lib
+
 LIBERTY_CHECK_ENV = \
   FLOW_DIR=flow \
   PLATFORM_DIR=$(FLAT_PLATFORM_DIR) \
@@ -66,9 +87,10 @@ LIBERTY_CHECK_ENV = \
   MACRO_LIBS_FF="$(FLAT_MACRO_LIBS)"
 
 LIBERTY_CHECK_INPUTS = \
-  $(if $(filter pme_lane,$(LIBERTY_CHECK_LEVELS)),$(LIBERTY_CHECK_LANE_SS) $(LIBERTY_CHECK_LANE_FF) $(LANE_VIEWS_SDC)) \
-  $(if $(filter pme_top,$(LIBERTY_CHECK_LEVELS)),$(LIBERTY_CHECK_TOP_SS) $(LIBERTY_CHECK_TOP_FF) $(TOP_VIEWS_SDC) \
-    $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)) \
+  $(if $(filter pme_lane,$(LIBERTY_CHECK_LEVELS)),$(LIBERTY_CHECK_LANE_SS) $(LIBERTY_CHECK_LANE_FF) \
+    $(LIBERTY_CHECK_LANE_SS_EARLY) $(LIBERTY_CHECK_LANE_FF_EARLY) $(LANE_VIEWS_SDC)) \
+  $(if $(filter pme_top,$(LIBERTY_CHECK_LEVELS)),$(LIBERTY_CHECK_TOP_SS) $(LIBERTY_CHECK_TOP_FF) \
+    $(LIBERTY_CHECK_TOP_SS_EARLY) $(LIBERTY_CHECK_TOP_FF_EARLY) $(TOP_VIEWS_SDC) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)) \
   $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) scripts/liberty_check.py scripts/liberty_check.tcl
 
 # One run a level and corner, each a target of its own, so that make -j runs
@@ -77,19 +99,22 @@ LIBERTY_CHECK_JOBS ?= 4
 LIBERTY_CHECK_RUN_NAMES = $(foreach level,$(LIBERTY_CHECK_LEVELS),$(level)_SS $(level)_FF)
 
 liberty_check_liberty = $(LIBERTY_CHECK_$(if $(filter pme_lane_%,$(1)),LANE,TOP)_$(lastword $(subst _, ,$(1))))
+liberty_check_early   = $(LIBERTY_CHECK_$(if $(filter pme_lane_%,$(1)),LANE,TOP)_$(lastword $(subst _, ,$(1)))_EARLY)
 liberty_check_sdc     = $(if $(filter pme_lane_%,$(1)),$(LANE_VIEWS_SDC),$(TOP_VIEWS_SDC))
 
-LIBERTY_CHECK_LANE_INPUTS = $(LIBERTY_CHECK_LANE_SS) $(LIBERTY_CHECK_LANE_FF) $(LANE_VIEWS_SDC) \
-  $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) scripts/liberty_check.py scripts/liberty_check.tcl
-LIBERTY_CHECK_TOP_INPUTS = $(LIBERTY_CHECK_TOP_SS) $(LIBERTY_CHECK_TOP_FF) $(TOP_VIEWS_SDC) \
-  $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(LIBERTY_CHECK_LANE_INPUTS)
+LIBERTY_CHECK_LANE_INPUTS = $(LIBERTY_CHECK_LANE_SS) $(LIBERTY_CHECK_LANE_FF) $(LIBERTY_CHECK_LANE_SS_EARLY) \
+  $(LIBERTY_CHECK_LANE_FF_EARLY) $(LANE_VIEWS_SDC) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) \
+  scripts/liberty_check.py scripts/liberty_check.tcl
+LIBERTY_CHECK_TOP_INPUTS = $(LIBERTY_CHECK_TOP_SS) $(LIBERTY_CHECK_TOP_FF) $(LIBERTY_CHECK_TOP_SS_EARLY) \
+  $(LIBERTY_CHECK_TOP_FF_EARLY) $(TOP_VIEWS_SDC) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(LIBERTY_CHECK_LANE_INPUTS)
 
 .PHONY: liberty-check-pme_lane_SS liberty-check-pme_lane_FF liberty-check-pme_top_SS liberty-check-pme_top_FF
 liberty-check-pme_lane_SS liberty-check-pme_lane_FF: liberty-check-%: $(LIBERTY_CHECK_LANE_INPUTS)
 liberty-check-pme_top_SS liberty-check-pme_top_FF: liberty-check-%: $(LIBERTY_CHECK_TOP_INPUTS)
 liberty-check-pme_lane_SS liberty-check-pme_lane_FF liberty-check-pme_top_SS liberty-check-pme_top_FF: liberty-check-%:
 	$(LIBERTY_CHECK_ENV) $(PYTHON) scripts/liberty_check.py --level $(patsubst %_SS,%,$(patsubst %_FF,%,$*)) \
-	  --corner $(lastword $(subst _, ,$*)) --liberty $(call liberty_check_liberty,$*) --sdc $(call liberty_check_sdc,$*) \
+	  --corner $(lastword $(subst _, ,$*)) --liberty $(call liberty_check_liberty,$*) \
+	  --early-liberty $(call liberty_check_early,$*) --sdc $(call liberty_check_sdc,$*) \
 	  --lane-netlist $(FLAT_LANE_NETLIST) --lane-spef $(FLAT_LANE_SPEF) \
 	  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) --tolerance $(LIBERTY_CHECK_TOLERANCE) \
 	  --threads $(LIBERTY_CHECK_THREADS) --sta $(STA) --work $(LIBERTY_CHECK_DIR)/$* > /dev/null
@@ -125,7 +150,7 @@ HANDOFF_FLAT_REPORTS ?= $(addprefix $(FLAT_BUILD)/,flat_summary.txt budget_repor
 handoff_level = \
   $(1)/$(1).gds=$(2)/6_final.gds \
   $(1)/$(1).lef=$(3)/$(1).lef \
-  $(foreach corner,ss tt ff,$(1)/$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib) \
+  $(foreach corner,ss tt ff ss_early ff_early,$(1)/$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib) \
   $(1)/$(1).v=$(2)/6_final.v \
   $(foreach corner,ss tt ff,$(1)/$(1)_$(corner).spef=$(2)/6_final.spef) \
   $(foreach mode,func shift common budgets,$(1)/sdc/$(1)_$(mode).sdc=constraints/$(1)_$(mode).sdc)
@@ -143,7 +168,8 @@ HANDOFF_NOTES = \
   --note "Each level's SS, TT and FF parasitics are one extraction, because the kit has one RC rule set." \
   --note "The SDCs source /opt/signoff/sdc.tcl of the sign-off installation, which is not handed over," \
   --note "for at_mean_arrival, which counts each port budget from the registers' mean clock arrival." \
-  --note "The Liberty views carry the late clock to output only, and the Liberty check lists the early one."
+  --note "The late Liberty views (_ss, _tt, _ff.lib) serve setup and the late side of every check." \
+  --note "The early views (_ss_early, _ff_early.lib) serve hold, with each output's earliest clock to output."
 
 handoff:
 	@test -n "$(HANDOFF_LANE_RUN)" -a -n "$(HANDOFF_TOP_RUN)" || \

@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-build lane-handoff signoff-lane signoff-top signoff-checks signoff-runs signoff-sequence
 
 # The top reads the routed lane's views, so the whole build runs with them
-signoff:
+signoff: host-record
 	$(MAKE) LANE_VIEW_STAGE=6_final signoff-build
 	$(MAKE) -k -j 4 -O LANE_VIEW_STAGE=6_final signoff-runs
 
@@ -25,6 +25,20 @@ signoff-sequence:
 	exit $$status
 
 signoff-build: lane-handoff top-final
+
+# Host and tool versions of the build, for its run record
+.PHONY: host-record
+host-record:
+	mkdir -p $(BUILD)
+	{ echo "date      $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	  echo "commit    $$(git rev-parse HEAD)"; \
+	  echo "cpu       $$(lscpu | sed -n 's/^Model name: *//p')"; \
+	  echo "cores     $$(nproc)"; \
+	  echo "memory    $$(free -g | awk '/^Mem:/ {print $$2}') GiB"; \
+	  echo "kernel    $$(uname -r)"; \
+	  echo "openroad  $$($(OPENROAD) -version)"; \
+	  echo "yosys     $$($(YOSYS) -V)"; \
+	  echo "signoff   $$($(SIGNOFF) --version)"; } > $(BUILD)/host.txt
 
 lane-handoff: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/reports/6_final_pme_lane_func.txt lane-views
 

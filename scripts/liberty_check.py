@@ -21,6 +21,7 @@ def arguments():
     parser.add_argument("--level", required=True, choices=["pme_lane", "pme_top"])
     parser.add_argument("--corner", required=True, choices=["SS", "TT", "FF"])
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--early-liberty")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--lane-netlist", required=True)
     parser.add_argument("--lane-spef", required=True)
@@ -39,11 +40,11 @@ def run_side(args, side, work, threads):
     log = work / f"{side}.log"
     figures.unlink(missing_ok=True)
     environment = dict(os.environ,
-                       CHECK_SIDE=side,
+                       CHECK_SIDE="flat" if side == "flat" else "view",
                        CHECK_LEVEL=args.level,
                        CORNER=args.corner,
                        CHECK_SDC=args.sdc,
-                       CHECK_LIBERTY=args.liberty,
+                       CHECK_LIBERTY=args.early_liberty if side == "early_view" else args.liberty,
                        CHECK_FIGURES=str(figures),
                        LANE_NETLIST=args.lane_netlist,
                        LANE_SPEF=args.lane_spef,
@@ -94,10 +95,14 @@ def main():
     report_path.unlink(missing_ok=True)
 
     lines = [f"Liberty check of {args.level} at {args.corner}",
-             f"view          {args.liberty}",
-             f"lane netlist  {args.lane_netlist}",
-             f"lane SPEF     {args.lane_spef}"]
+             f"view          {args.liberty}"]
     inputs = [args.liberty, args.sdc, args.lane_netlist, args.lane_spef]
+    view_sides = ["view"]
+    if args.early_liberty is not None:
+        lines.append(f"early view    {args.early_liberty}")
+        inputs.append(args.early_liberty)
+        view_sides.append("early_view")
+    lines += [f"lane netlist  {args.lane_netlist}", f"lane SPEF     {args.lane_spef}"]
     if args.level == "pme_top":
         lines += [f"top netlist   {args.top_netlist}", f"top SPEF      {args.top_spef}"]
         inputs += [args.top_netlist, args.top_spef]
@@ -110,26 +115,40 @@ def main():
         failures.append(f"missing inputs: {' '.join(str(path) for path in missing)}")
     else:
         # -------------------------------------------------------------------
-        # Flat layout and view, side by side
+        # Flat layout beside the views, which take their turns
         # -------------------------------------------------------------------
         threads = max(1, args.threads // 2)
+
+        def run_views():
+            return [(side, run_side(args, side, work, threads)) for side in view_sides]
+
         with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-            futures = {side: pool.submit(run_side, args, side, work, threads) for side in ("flat", "view")}
-        for side, future in futures.items():
-            figures, error = future.result()
+            flat_future = pool.submit(run_side, args, "flat", work, threads)
+            views_future = pool.submit(run_views)
+        for side, (figures, error) in [("flat", flat_future.result())] + views_future.result():
             if error:
                 failures.append(error)
             else:
                 sides[side] = figures
 
-    if len(sides) == 2:
+    if len(sides) == 1 + len(view_sides):
         flat_header, flat = sides["flat"]
         view_header, view = sides["view"]
         if flat_header.get("spef_warnings", 1):
             failures.append(f"{flat_header.get('spef_warnings', 'unknown')} warnings while reading the SPEF")
-        for side, header in (("flat", flat_header), ("view", view_header)):
+        for side in sides:
+            header = sides[side][0]
             if header.get("sdc_unmatched", 1):
-                failures.append(f"{header.get('sdc_unmatched', 'unknown')} unmatched SDC names on the {side} side")
+                failures.append(f"{header.get('sdc_unmatched', 'unknown')} unmatched SDC names on the "
+                                f"{side.replace('_', ' ')} side")
+
+        # The early clock to output is read from the early view when there is one
+        judged = JUDGED
+        if "early_view" in sides:
+            judged = JUDGED + ("clock_to_output_early",)
+            early_header, early = sides["early_view"]
+            view = {key: value for key, value in view.items() if key[2] != "clock_to_output_early"}
+            view.update((key, value) for key, value in early.items() if key[2] == "clock_to_output_early")
 
         # -------------------------------------------------------------------
         # Arcs by kind
@@ -143,12 +162,12 @@ def main():
             for key in keys:
                 if key not in view or key not in flat:
                     where = "view" if key not in view else "flat timing"
-                    if kind in JUDGED:
+                    if kind in judged:
                         misses.append((float("inf"), f"{' '.join(key)}: no arc in the {where}"))
                     continue
                 offset = view[key] - flat[key]
                 offsets.append((offset, key))
-                if kind in JUDGED and abs(offset) > args.tolerance:
+                if kind in judged and abs(offset) > args.tolerance:
                     misses.append((abs(offset), f"{' '.join(key)}: view {view[key]:.2f}, flat {flat[key]:.2f}, "
                                                 f"off by {offset:+.2f}"))
             if offsets:
@@ -159,14 +178,22 @@ def main():
                              f"{worst[0]} {worst[1]} {worst[3]}")
             else:
                 lines.append(f"   {kind:<24} {0:>6} {'-':>8} {'-':>8}")
-                if kind in JUDGED:
+                if kind in judged:
                     failures.append(f"no {kind} arc to compare")
         lines.append("")
         lines.append(f"   Ports: {flat_header.get('inputs')} data inputs and {flat_header.get('outputs')} outputs "
                      f"in the flat netlist, {view_header.get('inputs')} and {view_header.get('outputs')} "
                      f"in the view.")
-        lines.append("   The early clock to output is listed but not judged: write_timing_model keeps only")
-        lines.append("   the late one, so a receiver's hold check reads the view's early arrival this much late.")
+        if "early_view" in sides:
+            if (early_header.get("inputs"), early_header.get("outputs")) != \
+                    (view_header.get("inputs"), view_header.get("outputs")):
+                failures.append(f"the early view has {early_header.get('inputs')} data inputs and "
+                                f"{early_header.get('outputs')} outputs, the view {view_header.get('inputs')} "
+                                f"and {view_header.get('outputs')}")
+            lines.append("   The early clock to output is the early view's, read at the same load as the late one.")
+        else:
+            lines.append("   The early clock to output is listed but not judged: write_timing_model keeps only")
+            lines.append("   the late one, so a receiver's hold check reads the view's early arrival this much late.")
         lines.append("")
 
         lines.append(f"2. Arcs beyond {args.tolerance:.1f} ps or on one side only ({len(misses)})")

@@ -45,11 +45,14 @@ model = ["sim/models/fakeram_256x128.v"]
 name  = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.v"]
 
+# The fast corner is where hold binds, and setup there has over 150 ps to
+# spare, so it reads the lane's early view. The slow corner reads the late
+# view for setup, and its hold on paths out of the lanes rests on flat timing.
 [[macro]]
 name = "pme_lane"
 lef  = "$lane/pme_lane.lef"
 gds  = "$lane/6_final.gds"
-lib  = { slow = "$lane/pme_lane_ss.lib", typical = "$lane/pme_lane_tt.lib", fast = "$lane/pme_lane_ff.lib" }
+lib  = { slow = "$lane/pme_lane_ss.lib", typical = "$lane/pme_lane_tt.lib", fast = "$lane/pme_lane_ff_early.lib" }
 
 # -----------------------------------------------------------------------------
 # Scan

@@ -4,6 +4,7 @@
 # =============================================================================
 
 source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/early_view.tcl
 
 # Views come from the final database once the lane is routed, else from
 # the placed one with the tree's budget in place of a tree
@@ -26,7 +27,9 @@ if { $::env(VIEW) == "lef" } {
 # -----------------------------------------------------------------------------
 # One corner per session, because with several loaded the fast view takes
 # the slow clock-to-output. The SDC has no driving cell on the clock pin,
-# which write_timing_model would fold into every arc.
+# which write_timing_model would fold into every arc. The slow and fast
+# sessions write the early view for hold as well.
+set early_corners {SS FF}
 
 # A stage after the tree is timed with its tree, from extracted parasitics
 # once the lane is routed and from placement estimates before
@@ -83,6 +86,10 @@ if { $::env(VIEW) == "lib" && $source_stage != "4_place" } {
     }
   }
   close $stream
+
+  if { $corner in $early_corners } {
+    write_early_view $build/$view_name.lib $build/${view_name}_early.lib
+  }
 }
 
 if { $::env(VIEW) == "lib" && $source_stage == "4_place" } {
@@ -106,4 +113,8 @@ if { $::env(VIEW) == "lib" && $source_stage == "4_place" } {
   set stream [open $build/$view_name.lib w]
   puts -nonewline $stream $text
   close $stream
+
+  if { $corner in $early_corners } {
+    write_early_view $build/$view_name.lib $build/${view_name}_early.lib
+  }
 }

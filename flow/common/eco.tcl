@@ -6,6 +6,7 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/legalize.tcl
 source $::env(FLOW_DIR)/common/hold.tcl
+source $::env(FLOW_DIR)/common/fences.tcl
 
 # A level can run a second round on the first one's extracted database
 set source_stage [expr { [info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_2_route" }]
@@ -39,7 +40,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+set hold_margin  $::env(ECO_HOLD_MARGIN_PS)
+
 set report [open $reports/$eco_stage.txt w]
+puts $report [format "reference_offset_ps      %.1f" [reference_offset]]
 proc slack_lines { report label } {
   foreach name $::corners {
     puts $report [format "%-7s setup_wns_%s_ps  %8.1f" $label $name [sta::worst_slack -max -corner $name]]
@@ -181,31 +186,67 @@ if { [file exists $level_edits] } {
 # top pins over the limit after a repair with none (run T18)
 set slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0 }]
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 # A level can time its hold repair against other delays than the views give,
 # in the procs level_hold_begin and level_hold_end of its edits
 if { [llength [info procs level_hold_begin]] } {
   level_hold_begin
 }
-set cells_before_hold [llength [$block getInsts]]
-repair_hold $::env(ECO_HOLD_MARGIN_PS)
-set hold_cells_added [expr { [llength [$block getInsts]] - $cells_before_hold }]
+repair_hold $hold_margin
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $locations [$inst getName]] && [string match hold* [$inst getName]] } {
+    lappend hold_cells $inst
+  }
+}
+set hold_cells_added [llength $hold_cells]
+puts $report [format "hold_cells_added         %d" $hold_cells_added]
+if { [info exists ::env(ECO_HOLD_SIZING)] && $::env(ECO_HOLD_SIZING) } {
+  puts $report [format "hold_cells_resized       %d" [size_hold_cells $hold_cells $hold_margin]]
+}
 if { [llength [info procs level_hold_end]] } {
   level_hold_end
 }
 # Hold buffers come after the slew repair, and two of the top's second round
-# drove past the limit (run T20), so a level can repair slew once more. It
-# runs only on new hold buffers: in run L13's second round, which had found
-# nothing to repair, it stopped with RSZ-0074 (no global route to a net's
-# pins) on a net that no step had touched.
-# In run T29's third round it stopped with RSZ-0074 as well, on a slew buffer's
-# net that the hold repair had loaded; the round then goes on without it, and
-# the next extraction judges the new buffers' slew.
+# drove past the limit (run T20), so a level can repair slew once more. Over
+# every net it stopped with RSZ-0074 in runs L13, T29 and T33, on global
+# routes that the hold repair had left stale, since the incremental route
+# brings them up to date only at its end. It now sees only the nets of the
+# round's new cells, with every other net dont_touch, on placement estimates.
 if { [info exists ::env(ECO_SLEW_AFTER_HOLD)] && $::env(ECO_SLEW_AFTER_HOLD) && $hold_cells_added > 0 } {
-  if { [catch { repair_design } message] } {
-    utl::warn FLW 125 "slew repair after hold stopped ($message); the round goes on without it"
+  set new_nets [dict create]
+  foreach inst [$block getInsts] {
+    if { [dict exists $locations [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] eq "SIGNAL" } {
+        dict set new_nets [$net getName] $net
+      }
+    }
   }
+  set held {}
+  foreach net [$block getNets] {
+    if { ![$net isDoNotTouch] && ![dict exists $new_nets [$net getName]] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  estimate_parasitics -placement
+  repair_design
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts $report [format "slew_nets_after_hold     %d" [dict size $new_nets]]
 }
+
+# New hold cells on fenced flops join the fence
+set fenced {}
+if { [info exists ::env(ECO_HOLD_FENCES)] && $::env(ECO_HOLD_FENCES) } {
+  set fenced [join_new_hold_cells $hold_cells]
+}
+puts $report [format "hold_cells_fenced        %d" [llength $fenced]]
 
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized, so that only their nets need routing again
@@ -235,7 +276,17 @@ utl::info FLW 96 "[llength $moved] new or resized cells legalized with $pad_site
 # the legalization is tried again with a wider reach before giving up.
 if { [catch { detailed_placement -max_displacement {20 20} } message] } {
   utl::warn FLW 103 "legalization within 20 um failed ($message), tried again within 100 um"
-  detailed_placement -max_displacement {100 100}
+  if { [catch { detailed_placement -max_displacement {100 100} } message] } {
+    if { ![llength $fenced] } {
+      error $message
+    }
+    utl::warn FLW 133 "legalization with [llength $fenced] hold cells in fences failed ($message), tried again outside them"
+    foreach inst $fenced {
+      [$inst getGroup] removeInst $inst
+    }
+    puts $report [format "hold_cells_unfenced      %d" [llength $fenced]]
+    detailed_placement -max_displacement {100 100}
+  }
 }
 foreach inst $moved {
   dpl::set_padding_inst $inst 0 0

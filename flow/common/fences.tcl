@@ -54,3 +54,50 @@ proc join_hold_buffers { block } {
     }
   }
 }
+
+# A repair round's new hold cells are legalized beside the flop that they
+# serve. A cell whose chain of hold cells ends on one pin of a fenced cell
+# joins that cell's group and starts at its location, so that it stays in
+# the fence instead of pulling the bit across the fence edge.
+proc join_new_hold_cells { cells } {
+  set joined {}
+  foreach inst $cells {
+    set load [hold_chain_load $inst]
+    if { $load == "NULL" } {
+      continue
+    }
+    set group [[$load getInst] getGroup]
+    if { $group == "NULL" || [$inst getGroup] != "NULL" } {
+      continue
+    }
+    $group addInst $inst
+    lassign [$load getAvgXY] found x y
+    $inst setLocation $x $y
+    lappend joined $inst
+  }
+  return $joined
+}
+
+proc hold_chain_load { inst } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set net [[$inst findITerm Y] getNet]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+      return NULL
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 } {
+      return NULL
+    }
+    set load [lindex $loads 0]
+    if { ![string match hold* [[$load getInst] getName]] } {
+      return $load
+    }
+    set inst [$load getInst]
+  }
+  return NULL
+}

@@ -4,6 +4,7 @@
 # =============================================================================
 
 source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/early_view.tcl
 
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
@@ -121,9 +122,15 @@ if { $::env(VIEW) == "lef" } {
 # -----------------------------------------------------------------------------
 # One corner per session, because with several loaded the fast view takes
 # the slow clock-to-output. The lanes must be read with their own view of
-# the same corner.
-if { $::env(VIEW) == "lib" } {
+# the same corner. The early view has a session of its own that reads the
+# lanes' early views, so that a path through a lane takes the lane's early
+# arc. Apart from the clock to output delays it must equal the late view.
+if { $::env(VIEW) in {lib early_lib} } {
+  set view_name ${design}_[string tolower $corner]
   set lane_view pme_lane_[string tolower $corner]
+  if { $::env(VIEW) == "early_lib" } {
+    set lane_view ${lane_view}_early
+  }
   if { [llength [get_lib_cells -quiet $lane_view/pme_lane]] == 0 } {
     error "the lanes are not read with $lane_view"
   }
@@ -133,6 +140,11 @@ if { $::env(VIEW) == "lib" } {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 
-  set view_name ${design}_[string tolower $corner]
-  write_timing_model -library_name $view_name -cell_name $design $view_dir/$view_name.lib
+  if { $::env(VIEW) == "lib" } {
+    write_timing_model -library_name $view_name -cell_name $design $view_dir/$view_name.lib
+  } else {
+    set early_path $view_dir/${view_name}_early.lib
+    write_timing_model -library_name ${view_name}_early -cell_name $design $early_path
+    write_early_view $early_path $early_path $view_dir/$view_name.lib
+  }
 }

@@ -62,9 +62,10 @@ puts $report [format "nets_in_violations         %d" [dict size $violating]]
 # Their hold cells stood 18 and 23 um from the SI pins that they drive, and
 # each net ran one M3 wire down through the fence's full rows, where it met
 # the rails' vias. The rounds' legalization had kept the hold cells out of
-# the fence, whose group they had not joined. A buffer or delay cell with
-# one load on such a net moves beside that load and joins the load's fence,
-# and only the moved cells are legalized.
+# the fence, whose group they had not joined, and now places them in it. A
+# buffer or delay cell with one load on a violating net still moves beside
+# that load and joins the load's fence, and only the moved cells are
+# legalized.
 global_route -start_incremental
 
 set moved {}
@@ -103,9 +104,9 @@ dict for {name net} $violating {
 # Slew of the last round's hold cells
 # -----------------------------------------------------------------------------
 # The third round's slew repair after its hold repair stopped with RSZ-0074
-# (FLW-0125) in run T30, and four pins on its new cells' nets then read up
-# to 325 ps against 320 ps at SS in sign-off. Slew is repaired once more
-# here, on the round's extraction, where every net is routed.
+# in run T30, and four pins on its new cells' nets then read up to 325 ps
+# against 320 ps at SS in sign-off. The rounds' repair now finishes, and slew
+# is repaired once more here, on the last round's extraction.
 repair_design -slew_margin $::env(FIX_SLEW_MARGIN)
 
 # -----------------------------------------------------------------------------
@@ -115,8 +116,9 @@ repair_design -slew_margin $::env(FIX_SLEW_MARGIN)
 # HB2xp67 at the input port pbuf_in[405], whose register's hold slack at FF
 # was 4.2 ps against the round's 5 ps margin. Extracted, that path's hold
 # slack rose to 66.8 ps and its setup slack at SS fell to -0.2 ps, since the
-# round had timed the new cell's net from its estimate. Setup is repaired
-# here on the extraction. Buffers are not removed, so that no hold cell
+# round had timed the new cell's net from its estimate. The rounds now size
+# each hold cell to its shortfall, and setup is repaired here on the
+# extraction for what remains. Buffers are not removed, so that no hold cell
 # goes; the hold repair after it acts only on a path that the setup repair
 # took below the hold margin.
 puts $report [format "setup_wns_before_ps        %.1f" [expr { 1e12 * [sta::worst_slack_cmd max] }]]
