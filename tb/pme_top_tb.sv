@@ -1363,12 +1363,9 @@ module pme_top_tb;
   // ===========================================================================
 
   task automatic finish_bench();
-    $display("FIGURE cycles %0d", cycle);
-    $display("FIGURE candidates_received %0d", received_total);
-    $display("FIGURE register_requests_back_to_back %0d", reg_chained);
-    $display("FIGURE latency_checked_beats %0d", latency_checked);
-    if (latency_checked > 0)
-      $display("FIGURE latency_max_cycles %0d", latency_worst);
+    $display("FIGURE %s_cycles %0d", test_name, cycle);
+    $display("FIGURE %s_candidates_received %0d", test_name, received_total);
+    $display("FIGURE %s_register_requests_back_to_back %0d", test_name, reg_chained);
     if (live_total() != 0)
       fail($sformatf("%0d expected candidates never arrived", live_total()));
     if (errors == 0)
@@ -1409,10 +1406,15 @@ module pme_top_tb;
     end
   endtask
 
+  // The latency figures come from this run alone, although every run checks
+  // the limit on the beats that it can time.
   task automatic test_latency();
     play_case("latency");
+    $display("FIGURE latency_checked_beats %0d", latency_checked);
     if (latency_checked == 0)
       fail("latency case gave no beat that the bench could time without contention");
+    else
+      $display("FIGURE latency_max_cycles %0d", latency_worst);
   endtask
 
   task automatic test_tables();
