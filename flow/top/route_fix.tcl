@@ -152,9 +152,20 @@ foreach inst $moved {
     utl::info FLW 130 "[$inst getName] legalized in fence [$group getName]"
   }
 }
+# Changed cells keep a free site on both sides, as in the rounds: in run
+# T34 a slew buffer legalized against u_port0.port_data[11]_reg left its SE
+# pin without an access point (DRT-1231)
+foreach inst $changed {
+  if { [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] isCoreAutoPlaceable] } {
+    dpl::set_padding_inst $inst 1 1
+  }
+}
 if { [catch { detailed_placement -max_displacement {20 20} } message] } {
   utl::warn FLW 131 "legalization within 20 um failed ($message), tried again within 100 um"
   detailed_placement -max_displacement {100 100}
+}
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -182,11 +193,42 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-detailed_route \
-  -output_drc      $reports/${fix_stage}_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -or_seed         1 \
-  -verbose         1
+# A pin left without an access point stops the route: its instance's nets
+# lose their wires and the route is tried again, as in the rounds
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc      $reports/${fix_stage}_drc.rpt \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) \
+      -or_seed         1 \
+      -verbose         1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name] } {
+    error $message
+  }
+  set inst [$block findInst [regsub {/[^/]+$} $pin_name {}]]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {\\ {}} [regsub {/[^/]+$} $pin_name {}]]]
+  }
+  if { $inst == "NULL" } {
+    error $message
+  }
+  utl::warn FLW 134 "no access point on $pin_name, its instance's nets routed again"
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] $net
+    }
+  }
+  global_route -end_incremental
+}
 
 set stream [open $reports/${fix_stage}_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $stream]]
