@@ -223,9 +223,22 @@ $(TOP_BUILD)/5_6_fix.odb: $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_5_eco.spef flo
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
 	  -log $(TOP_BUILD)/logs/5_6_fix.log flow/top/route_fix.tcl
 
+# A second pass takes the violations that the first one's route left, on its
+# extraction: in run T34 the first pass rerouted a scan flop's nets after
+# DRT-1231 and left five violations on three nets.
+$(TOP_BUILD)/5_6_fix.spef: $(TOP_BUILD)/5_6_fix.odb flow/common/extract.tcl
+	$(TOP_ROUTE_ENV) EXTRACT_STAGE=5_6_fix $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+	  -log $(TOP_BUILD)/logs/5_6_extract.log flow/common/extract.tcl
+
+$(TOP_BUILD)/5_7_fix.odb: $(TOP_BUILD)/5_6_fix.odb $(TOP_BUILD)/5_6_fix.spef flow/top/route_fix.tcl $(TOP_FLOW_SDC)
+	CORNERS="SS FF" $(TOP_ROUTE_ENV) FIX_SOURCE=5_6_fix FIX_STAGE=5_7_fix FIX_SLEW_MARGIN=10 \
+	  FIX_SETUP_MARGIN=5 FIX_HOLD_MARGIN=2 \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+	  -log $(TOP_BUILD)/logs/5_7_fix.log flow/top/route_fix.tcl
+
 # Fill, netlist, DEF and parasitics come from one session
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_6_fix.odb flow/common/finish.tcl
-	$(TOP_ROUTE_ENV) FINISH_SOURCE=5_6_fix $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_7_fix.odb flow/common/finish.tcl
+	$(TOP_ROUTE_ENV) FINISH_SOURCE=5_7_fix $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
 	  -log $(TOP_BUILD)/logs/6_final.log flow/common/finish.tcl
 
 $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
