@@ -27,6 +27,33 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# -----------------------------------------------------------------------------
+# Nothing to mend
+# -----------------------------------------------------------------------------
+# A round that leaves no route violation, no setup or hold miss and no
+# electrical violation passes on unchanged. In run T34 the third round was
+# clean, and this stage's slew repair to 10% below the limit put in buffers
+# whose nets left five and then six route violations.
+set stream [open $reports/${source_stage}_drc.rpt]
+set source_violations [regexp -all -line {^violation type} [read $stream]]
+close $stream
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [string trim [utl::redirectStringEnd]]
+if { $source_violations == 0 && $electrical eq ""
+     && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
+  set report [open $reports/$fix_stage.txt w]
+  puts $report [format "setup_wns_ps               %.1f" [expr { 1e12 * [sta::worst_slack_cmd max] }]]
+  puts $report [format "hold_wns_ps                %.1f" [expr { 1e12 * [sta::worst_slack_cmd min] }]]
+  puts $report "passed_unchanged           1"
+  puts $report "drc_violations             0"
+  close $report
+  file copy -force $reports/${source_stage}_drc.rpt $reports/${fix_stage}_drc.rpt
+  utl::info FLW 135 "$source_stage has nothing to mend and passes on unchanged"
+  write_db $build/$fix_stage.odb
+  exit
+}
+
 set locations [dict create]
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
