@@ -23,8 +23,11 @@ GDS        ``6_final.gds``, both levels  Layout of each level, the top with the 
                                          merged
 LEF        ``pme_top.lef``,              Outline, pins and routing blockage, for the top M1 to M7
            ``pme_lane.lef``              with its M8 and M9 supply pins, for the lane M1 to M5
-Liberty    ``pme_top_{ss,tt,ff}.lib``,   Timing model of each level at SS (0.63 V, 100 C), TT
-           ``pme_lane_{ss,tt,ff}.lib``   (0.70 V, 25 C) and FF (0.77 V, 0 C)
+Liberty    ``pme_top_{ss,tt,ff}.lib``,   Late timing model of each level at SS (0.63 V, 100 C), TT
+           ``pme_lane_{ss,tt,ff}.lib``   (0.70 V, 25 C) and FF (0.77 V, 0 C), for setup
+Liberty,   ``pme_top_{ss,ff}_early``,    Early timing model of each level at SS and FF, for hold,
+early      ``pme_lane_{ss,ff}_early``    with each output's earliest clock to output and the other
+           (``.lib``)                    arcs of the late model
 Netlist    ``6_final.v``, both levels    Final Verilog netlist of each level, with the scan chains
 SPEF       One file a level and corner   Extracted parasitics of both levels at SS, TT and FF
 SDC        One file a level and mode     Clocks, port budgets, case analysis and exceptions of the
@@ -40,11 +43,11 @@ Manifest   One file                      Size, checksum, run and commit of every
 ====================
 
 ``clk`` enters at the north edge at the spine and runs at 1.125 GHz. Flat timing of both levels with
-extracted parasitics (run T33 on lane run L15) puts every one of the 22,221 core flip-flops and macro
-clock pins at most 552.4 ps after the pin at SS, all within 85.8 ps, and at most 349.3 ps after it at FF,
-within 72.7 ps. The limits are 600 ps of insertion delay and 100 ps of skew. The mean clock arrival at the
-engine's 3,835 ``clk`` port registers is 466.3 ps at SS and 279.9 ps at FF, and at its 85 ``reg_clk``
-registers 297.7 ps and 173.4 ps (``make budget-report``, run T33).
+extracted parasitics (run T34 on lane run L16) puts every one of the 22,221 core flip-flops and macro
+clock pins at most 562.6 ps after the pin at SS, all within 85.6 ps, and at most 342.9 ps after it at FF,
+within 64.1 ps. The limits are 600 ps of insertion delay and 100 ps of skew. The mean clock arrival at the
+engine's 3,835 ``clk`` port registers is 467.5 ps at SS and 281.9 ps at FF, and at its 85 ``reg_clk``
+registers 293.3 ps and 172.5 ps (``make budget-report``, run T34).
 
 The port budgets of section 3 count from that mean arrival. The chip's tree must therefore drive the
 ``clk`` pin like one sink whose insertion delay is the engine's mean port register arrival, so that the
@@ -141,24 +144,44 @@ high and both clocks at 100 MHz, and the exact chain lengths are read from the s
 
 ``make handoff`` writes the whole skew and insertion reports of flat timing (``clock_arrival_ss.txt`` and
 ``clock_arrival_ff.txt``, every core sink with its late and early arrival) and the budget report. The
-excerpt below is from run T33 on lane run L15 (``budget_report.txt``, section 1): the rising clock's
+excerpt below is from run T34 on lane run L16 (``budget_report.txt``, section 1): the rising clock's
 arrival at the 22,221 core sinks, flip-flops of both levels and macro clock pins, from the ``clk`` pin in
 functional mode, in ps.
 
 ::
 
    corner  sinks  late min      mean       max    skew early min      mean       max
-   SS      22221     466.6     504.1     552.4    85.8     403.9     438.5     484.7
-   FF      22221     276.5     303.2     349.3    72.7     242.2     265.4     309.7
+   SS      22221     477.0     513.2     562.6    85.6     412.7     446.1     493.3
+   FF      22221     278.8     304.7     342.9    64.1     243.5     267.0     304.0
 
-Each lane's latency from its ``clk`` pin is within 0.7 ps of the lane alone in all four placements at SS
+Each lane's latency from its ``clk`` pin is within 0.8 ps of the lane alone in all four placements at SS
 and FF (``flat_timing_func_ss.txt`` and ``_ff.txt``, section 3).
 
-The Liberty check compares the views' port arcs with flat timing of the routed levels, and fails beyond
-5 ps. Both levels' views pass at SS and FF (run T33 on lane run L15). The top's worst arc is the late
-clock-to-output of ``pbuf_out[463]``, 4.72 ps early at FF, and its setup and hold arcs are within 2.22 ps.
-The lane's views are written at the edges that the top gives its pins in each corner (22, 15 and 11 ps
-on ``clk`` at SS, TT and FF), so a lane view used in another top is exact only at those edges. The views
-carry the late clock-to-output alone. The early one of flat timing is up to 21.1 ps earlier at SS
-(``scan_out[1]``), and a chip's hold check at an engine output should take it from the SPEF or the
-netlist rather than from the view.
+Each level has a late and an early Liberty view at SS and FF, and a late view at TT. The late views give
+every arc as ``write_timing_model`` writes it, with the latest clock to output, and serve setup and every
+check that takes the late side. The early views differ only in the clock to output of each output, which
+is the earliest arrival at that output, and serve hold. A chip's hold check at an engine output must read
+an early view, since the late view's clock to output is up to 22.0 ps later at SS and 10.6 ps later at FF
+(run T34). The input arcs of both views are the same, and their ``hold_rising`` arcs are the hold side.
+The views carry no derate, and the chip applies its own.
+
+======================  =====================================  ==========================================
+Check at the chip       Corner                                 View
+======================  =====================================  ==========================================
+Setup                   SS                                     ``pme_top_ss.lib``
+Hold                    FF, and SS where the chip checks it    ``pme_top_ff_early.lib``,
+                                                               ``pme_top_ss_early.lib``
+Typical timing, power   TT                                     ``pme_top_tt.lib``
+======================  =====================================  ==========================================
+
+The Liberty check compares every port arc of both views with flat timing of the routed levels, the early
+clock to output with flat timing's earliest arrival, and fails beyond 5 ps. Both levels' late and early views pass at SS and FF (run T34 on
+lane run L16). The top's worst arc is the early clock to output of ``scan_out[16]``, 2.79 ps early at FF,
+and its setup and hold arcs are within 2.54 ps. The lane's arcs are within 0.39 ps. The lane's views
+are written at the edges that the top gives its pins in each corner (22, 15 and 11 ps on ``clk`` at SS, TT
+and FF), so a lane view used in another top is exact only at those edges.
+
+The top's own sign-off reads one lane view per corner: the late SS view at the slow corner, where setup
+binds, and the early FF view at the fast corner, where hold binds and setup has over 150 ps to spare.
+Hold at SS on paths out of the lanes is therefore judged by flat timing, which times both levels from
+their netlists and parasitics and is the evidence for hold on every path out of a lane.

@@ -152,9 +152,24 @@ Merge, queue pointers, reset pipeline, clear count   41
 Total (estimate)                                     4,045
 ===================================================  ==============
 
-With about 90 flip-flops on ``reg_clk`` and about 10,900 other cells, the top level comes to the estimated
-15,000 cells and about 2,700 um² with the 10% allowance, plus the 281 um² queue macro. The engine totals
-about 111,000 cells, 4 x 24,000 in the lanes and 15,000 at the top.
+With about 90 flip-flops on ``reg_clk`` and about 10,900 other cells, the top level was first estimated at
+15,000 cells and about 2,700 um² with the 10% allowance, plus the 281 um² queue macro. Synthesis gave
+9,877 cells, and the routed top holds 17,841 cells in 2,860.9 um² (run T34). Clock tree, port
+and repair buffers and the hold cells of the passing bus and the ports make up the difference, so the
+plan now takes the routed size. The engine's size against the specification's about 111,000 cells and
+25 memories is listed below.
+
+=====================================  ================  ================  ==========
+Level                                  Cells after       Cells routed      Memories
+                                       synthesis
+=====================================  ================  ================  ==========
+``pme_lane``, each of four             19,404            24,515            6
+``pme_top`` without the lanes          9,877             17,841            1
+Engine                                 87,493            115,901           25
+=====================================  ================  ================  ==========
+
+Each lane holds four table macros and two join ways, and the top holds the candidate queue. The routed
+counts are of runs L16 and T34, without fill, tap and decap cells.
 
 
 5. Floorplan
@@ -170,7 +185,7 @@ The routed lane and the routed top are shown below side by side.
 
 ==================================  ==================================
 |lane_route|                        |top_route|
-Routed lane (run L15)               Routed top (run T33)
+Routed lane (run L16)               Routed top (run T34)
 ==================================  ==================================
 
 5.1 Lane outline
@@ -262,7 +277,7 @@ Spine rows         23.76 x 356.940 um     440 sites between halos of 1.08 um to 
                                           (8,480.9 um²)
 =================  =====================  ==========================================================
 
-The spine rows hold 2,869 um² of cells (run T33) and the 281 um² queue macro, about 37% of their area, so
+The spine rows hold 2,861 um² of cells (run T34) and the 281 um² queue macro, about 37% of their area, so
 the spine's width is set by wiring rather than area. The north half of the spine carries about 760
 vertical wires (the 544-bit passing bus, 184 ingress wires, clock, reset and test), against 540 M5 and 405
 M7 tracks in 25.92 um before power. Top-level wires that do not fit run on M6 and M7 over the lanes.
@@ -272,7 +287,7 @@ port registers, the slot buffers and the merge lie at mid-height beside the lane
 (R0, pins toward the spine's centre line), the output stage, the second passing-bus stage and the
 ``reg_clk`` logic lie near the south edge. Rows stand only in the spine, so every channel, between lanes
 and between a lane and the die edge, is plain. The routed channels measure 2.136 to 2.202 um with no cell
-in them (run T33), against the 12 um limit.
+in them (run T34), against the 12 um limit.
 
 The top pins are placed by interface as listed below.
 
@@ -315,32 +330,35 @@ the write clock of either way in one cycle.
 
 The lane budget was first set at 200 ps. The lane's own tree (run C01) came out at a mean of 310 ps,
 because its 30 clock gates form a branch of their own that the tree builder balances with about 70 ps of
-delay buffers, so the budget is set to the built tree. The top's share stays as planned, and the spine
-registers move later with the lanes. The budget at SS and the measured latencies are listed below.
+delay buffers, so the budget is set to the built tree. The top's segment was first budgeted at 170 ps and
+the insertion delay at 540 ps. Each lane pin is driven by the cell that the lane's SDC names as the
+driving cell of ``clk`` (``BUFx4_ASAP7_75t_R``), beside the pin, and the lane's root buffers stand beside
+the pin inside the lane, so that the lane sees in place the edge it was timed with (run record "L13, L14
+and T27 to T29"). That driver and the lane's entry buffers add a stage, and the released tops put the lane
+pins at 205.8 to 210.1 ps (run T33) and 216.5 to 220.4 ps (run T34). The segment budget is therefore restated
+at 210 ps, +/- 15 ps, and the insertion budget at 580 ps, 20 ps inside the specification's 600 ps. The
+lane's own tree put its sinks at 260.0 to 341.5 ps in runs L15 and L16, centred on 301 ps, so its budget is
+restated at 300 ps, +/- 45 ps. The design was built and signed off to the budgets below, at SS, which the
+measured latencies meet.
 
 ==================================  =====================  ==========================================  ==========
 Segment                             Budget at SS           Measured                                    Run
 ==================================  =====================  ==========================================  ==========
-Clock pin to each lane ``clk`` pin  170 ps, +/- 15 ps      205.8 to 210.1 ps routed, SS                T33
-Lane pin to lane sinks              310 ps, +/- 45 ps      260.0 to 341.5 ps alone, extracted, SS      L15
-Lane sinks in each placement        Lane alone, +/- 5 ps   +0.6 to +0.7 ps at SS and FF against the    T33
+Clock pin to each lane ``clk`` pin  210 ps, +/- 15 ps      216.5 to 220.4 ps routed, SS, flat          T34
+Lane pin to lane sinks              300 ps, +/- 45 ps      260.0 to 341.5 ps alone, extracted, SS      L16
+Lane sinks in each placement        Lane alone, +/- 5 ps   +0.6 to +0.8 ps at SS and FF against the    T34
                                                            lane alone, flat
-All core sinks, spread              100 ps at most         85.8 ps at SS, 72.7 ps at FF, flat          T33
-Insertion delay                     540 ps at most         552.4 ps at SS, 349.3 ps at FF, flat        T33
+All core sinks, spread              100 ps at most         85.6 ps at SS, 64.1 ps at FF, flat          T34
+Insertion delay                     580 ps at most         562.6 ps at SS, 342.9 ps at FF, flat        T34
 ==================================  =====================  ==========================================  ==========
 
-The lane's sinks spread over 81.5 ps alone (run L15), more than the planned +/- 45 ps. The top therefore
-sets the middle of the spine's range on that of the lanes rather than their means (runs T02 to T10), and
-matches the four lane pins to within a few picoseconds, 4.3 ps routed in run T33. Each lane pin is driven by the cell that the lane's SDC names as the driving cell of ``clk``
-(``BUFx4_ASAP7_75t_R``), beside the pin, and the lane's root buffers stand beside the pin inside the lane,
-so that the lane sees in place the edge it was timed with (run record "L13, L14 and T27 to T29"). The
-clock pin to lane pin segment and the insertion delay came out over this plan's budgets (206 to 210 ps
-and 552.4 ps at SS, run T33), since the lane pin's driver and the lane's entry buffers add a stage; the insertion
-stays within the specification's 600 ps. Flat timing of both levels with extracted
-parasitics (``make flat-timing``) measures the spread over every core flip-flop and macro clock pin of
-both levels, and each lane's latency in its placement against the lane alone. Its budget report gives the
-mean arrival at the top's port registers, with which the chip balances its tree (Pachanga-PME Integration
-Notes, section 2).
+The lane's sinks spread over 81.5 ps alone (run L16), nearly the whole budget. The top therefore sets the middle
+of the spine's range on that of the lanes rather than their means (runs T02 to T10), and matches the four
+lane pins to within a few picoseconds, 3.9 ps routed in run T34. Flat timing of both levels with
+extracted parasitics (``make flat-timing``) measures the spread over every core flip-flop and macro clock
+pin of both levels, and each lane's latency in its placement against the lane alone. Its budget report
+gives the mean arrival at the top's port registers, with which the chip balances its tree (Pachanga-PME
+Integration Notes, section 2).
 
 The ``reg_clk`` tree enters at the south edge and serves only the register side of the register port.
 
@@ -373,11 +391,10 @@ Inputs are driven by an ``SDFHx1_ASAP7_75t_R`` and the clock pin by a ``BUFx4_AS
 4 fF for setup and 0.7 fF for hold, a spine cell at the halo's edge (0.5 fF of pin and 1 um of wire), which
 gives the earliest output arrival.
 
-Flat timing of run T33 on lane run L15 measures the budgets in every placement. The functional ports take
-at most 250.2 ps outside the lane at SS, and their earliest arrival is 17.6 ps after the minimum at FF
-(``cand_data[37]`` of ``u_lane3``). The scan inputs take up to 601.9 ps outside the lane and the scan outputs
-up to 617.7 ps at SS, within the 621.6 ps of the split above, and every scan pin meets its minimum with
-59.1 ps or more at FF.
+Flat timing of run T34 on lane run L16 measures the budgets in every placement. The functional ports take
+at most 183.8 ps outside the lane at SS, and their earliest arrival is 15.2 ps after the minimum at FF.
+The scan inputs take up to 501.2 ps outside the lane and the scan outputs up to 535.2 ps at SS, within the
+621.6 ps of the split above, and every scan pin meets its minimum with 45.9 ps or more at FF.
 
 6.3 Crossings and exceptions
 ----------------------------

@@ -10,92 +10,110 @@ four table macros and a two-way offset join.
 
 <img src="doc/images/top_route.png" alt="Routed top level: four lanes around the spine" width="300">
 
-*Routed top level (run T33), written by `make top-route-image` from
-the final database: the four lane outlines under the top's M7 straps, and the spine's routing on M2 to M7
-with the passing-bus fences at both ends.*
+*Routed top level (run T34), written by `make top-route-image` from the final database: the four lane
+outlines under the top's M7 straps, and the spine's routing on M2 to M7 with the passing-bus fences at
+both ends.*
 
 ## Targets and results
 
-Each figure names its run and the commit of the scripts that made it (runs/r17_release.rst).
+Every figure comes from one clone (runs L16 and T34, runs/r18_release_1_1.rst). `make signoff` built the
+lane and the top up to the top's third ECO round from a clean checkout of a3eb55b. The top's fix stage
+then stopped on a pin without access point, and three commits that change only that stage followed in
+the same clone: cffd27b (the rounds' retry on such a pin), b121960 (a second pass) and d3c6091, with which
+the stage passes a round that leaves nothing to mend on unchanged, as T34's third round did. The top's
+final stage, its sign-off run and every own check ran at d3c6091. The lane's figures come from a clean
+build of a3eb55b, and the top's are not from a clean build of one commit.
+
+A second clean build of a3eb55b gave the lane byte for byte (L17) and a top that was placed differently
+(T35, stopped after routing), because the fences' member order follows heap addresses. At global routing
+T35 read setup +33.1 ps against T34's +21.7 ps, hold at FF +4.9 against +4.8 ps and its latest core sink
+548.8 against 536.2 ps, so the top's timing and tree figures below can move by about that much in
+another clean build.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +8.0 ps setup at SS, extracted (sign-off slack, passed) | L15 | a51bff3 |
-| Hold, lane | no violation at SS and FF | +8.5 ps worst at FF, extracted (sign-off slack, passed) | L15 | a51bff3 |
-| Core clock, top | as above | +9.7 ps at SS (sign-off slack, passed), +9.6 ps flat | T33 | a51bff3 |
-| Hold, top | no violation at SS and FF | +4.3 ps at FF (sign-off slack, passed), +4.3 ps flat | T33 | a51bff3 |
-| Throughput | at least 144 Gb/s | 144.14 Gb/s | L15, T33 | a51bff3 |
-| Candidate latency without contention | at most 21 cycles | 18 cycles | L15, T33 | a51bff3 |
-| Coverage | 90% of lines and branches | lane 99.7% and 99.4%, top 99.8% and 99.6% | L15, T33 | a51bff3 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 100% and 95%, top 100% and 100% | L15, T33 | a51bff3 |
-| Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,404 after synthesis, 24,515 routed, 4 offsets | L15 | baf9e47 |
-| Hold buffers | under 10% of cell area | lane 7.30%, top 8.64% (`make check-targets`) | L15, T33 | a51bff3 |
-| SLVT share | at most 25% of cells | lane 16.20%, top 9.28%, routed | L15, T33 | a51bff3 |
-| Lane utilization | 54% | 54.85% routed (9,983.5 of 18,202.1 um2) | L15 | a51bff3 |
-| Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them | T33 | a51bff3 |
-| Scan chains | at most 1,300 flops, no mixed clocks | lane 1,147 in each of 4; spine 1,277 to 1,279 and 85 | L15, T33 | baf9e47 |
-| Scan shift | a pattern through every chain | 20 of 20 chains, 1,379 shift cycles (`make scan-shift`) | L15, T33 | a51bff3 |
-| Skew and insertion | 100 ps and 600 ps over both levels | flat: 85.8 ps and 552.4 ps at SS, 72.7 ps and 349.3 ps at FF over 22,221 sinks | L15, T33 | a51bff3 |
-| Lane latency and port budgets in every placement | latency within 5 ps of the lane alone; ports within their lane SDC budgets | latency +0.6 to +0.7 ps at SS and FF; every budget met in func and shift mode | L15, T33 | a51bff3 |
-| Slew | 320 ps signal, 60 ps clock | passed at both levels (electrical) | L15, T33 | a51bff3 |
-| DRC and LVS | no class of error beyond a stock block's | DRC deck, LVS and routing passed at both levels | L15, T33 | a51bff3 |
-| Static IR drop | 1% lane, 2% top | lane 0.42% (passed); top: tool row (4.3869% with each lane lumped at one node), own check 1.083% VDD and 0.945% VSS (`make ir-spread`, passed) | L15, T33 | a51bff3 |
-| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (27 checks); top SIGNOFF OPEN (27 passed, `ir` open on its `tool:` row) | L15, T33 | a51bff3 |
+| Core clock, lane | 0.888 ns at SS, 5% OCV, 25 ps uncertainty | +8.0 ps setup at SS, extracted (sign-off slack, passed) | L16 | a3eb55b |
+| Hold, lane | no violation at SS and FF | +8.5 ps worst at FF, extracted (sign-off slack, passed) | L16 | a3eb55b |
+| Core clock, top | as above | +14.9 ps at SS (sign-off slack, passed), +9.6 ps flat | T34 | a3eb55b, d3c6091 |
+| Hold, top | no violation at SS and FF | +5.0 ps at FF (sign-off slack, passed), +5.0 ps flat | T34 | a3eb55b, d3c6091 |
+| Throughput | at least 144 Gb/s | 144.14 Gb/s | L16, T34 | a3eb55b, d3c6091 |
+| Candidate latency without contention | at most 21 cycles | 18 cycles over 19 timed beats (`+test=latency`) | L16, T34 | a3eb55b, d3c6091 |
+| Coverage | 90% of lines and branches | lane 99.7% and 99.4%, top 99.8% and 99.6% | L16, T34 | a3eb55b, d3c6091 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 100% and 95%, top 100% and 100% | L16, T34 | a3eb55b, d3c6091 |
+| Lane size | nearest 24,000 cells with 3 to 5 offsets | 19,404 after synthesis, 24,515 routed, 4 offsets | L16 | a3eb55b |
+| Top size | 15,000 cells planned | 9,877 after synthesis, 17,841 routed | T34 | a3eb55b, d3c6091 |
+| Engine size | about 111,000 cells and 25 memories | 87,493 after synthesis, 115,901 routed; 25 memories (4 x 6 in the lanes, 1 at the top) | L16, T34 | a3eb55b, d3c6091 |
+| Hold buffers | under 10% of cell area | lane 7.30%, top 8.51% (`make check-targets`) | L16, T34 | a3eb55b, d3c6091 |
+| SLVT share | at most 25% of cells | lane 16.20%, top 11.96%, routed | L16, T34 | a3eb55b, d3c6091 |
+| Lane utilization | 54% | 54.85% routed (9,983.5 of 18,202.1 um2) | L16 | a3eb55b |
+| Plain channels | at most 12 um | 2.136 to 2.202 um, no cell in them | T34 | a3eb55b, d3c6091 |
+| Scan chains | at most 1,300 flops, no mixed clocks | lane 1,147 in each of 4; spine 1,277 to 1,279 and 85 | L16, T34 | a3eb55b, d3c6091 |
+| Scan shift | a pattern through every chain | 20 of 20 chains, 1,379 shift cycles (`make scan-shift`) | L16, T34 | a3eb55b, d3c6091 |
+| Skew and insertion | 100 ps and 600 ps over both levels | flat: 85.6 ps and 562.6 ps at SS, 64.1 ps and 342.9 ps at FF over 22,221 sinks | L16, T34 | a3eb55b, d3c6091 |
+| Lane latency and port budgets in every placement | latency within 5 ps of the lane alone; ports within their lane SDC budgets | latency +0.6 to +0.8 ps at SS and FF; every budget met in func and shift mode | L16, T34 | a3eb55b, d3c6091 |
+| Liberty views | arcs within 5 ps of flat timing, late and early | late and early views of both levels pass at SS and FF; top worst 2.79 ps (early, `scan_out[16]`, FF), lane within 0.39 ps | L16, T34 | a3eb55b, d3c6091 |
+| Slew | 320 ps signal, 60 ps clock | passed at both levels (electrical) | L16, T34 | a3eb55b, d3c6091 |
+| DRC and LVS | no class of error beyond a stock block's | DRC deck, LVS and routing passed at both levels | L16, T34 | a3eb55b, d3c6091 |
+| Static IR drop | 1% lane, 2% top | lane 0.42% (passed); top: tool row (4.3869% with each lane lumped at one node), own check 1.037% on VDD and 0.897% on VSS (`make ir-spread`, passed) | L16, T34 | a3eb55b, d3c6091 |
+| Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (27 checks); top SIGNOFF OPEN (27 passed, `ir` open on its `tool:` row) | L16, T34 | a3eb55b, d3c6091 |
 
-Lane flow figures (size, scan chains) come from L15's build at baf9e47; every sign-off run and own check
-ran at a51bff3. The previous runs on this machine's build folder (L14, T31) and their figures stand in
-runs/runs.rst and runs/r16_port_views.rst.
+The build's host is an Intel Xeon processor at 2.00 GHz (family 6, model 85) with 15 cores, and
+`make signoff` writes it with the tool versions to `build/host.txt`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. It holds the frozen RTL of both levels, the interface
-specification, the constraints of each mode, the flow scripts from synthesis to GDS and the hand-off
-views, the sign-off configurations with the locked limits, the testbench, the model and its cases, and
-the documents (doc/plan.rst, doc/interface.rst, doc/integration.rst, doc/design_review.rst). The
-hand-off folder itself is not committed: `make signoff` and then `make handoff` build it.
+Each release is the commit that carries its figures. The hand-off folder is not committed: `make signoff`
+and then `make handoff` build it from that commit.
 
-Its figures come from one run from a clean checkout (runs/r17_release.rst). `make signoff` ran from a
-clean clone of baf9e47 and built the lane (run L15) and a top (T32) that missed setup by 1.7 ps in
-sign-off. The top's fix stage then gained a setup repair on its extraction (a51bff3), and `make signoff`
-and `make handoff` ran again in the same clone at that commit, where `make` rebuilt the top from that
-stage on (run T33). The commits after a51bff3 change documents only.
+| Release | Commit | Runs | What it changed |
+|---|---|---|---|
+| 1.0 | d182945 | L15, T33 | First hand-off: frozen RTL of both levels, interface specification, constraints of each mode, flow from synthesis to GDS and views, sign-off configurations with the locked limits, testbench, model and documents. Its top came partly from stages of an earlier commit's build (runs/r17_release.rst). |
+| 1.1 | this commit | L16, T34 | A lane that repeats byte for byte (mirroring alone in a session of its own), the top's legalization in a session of its own, ECO rounds that size hold cells to their shortfall, keep them in their flop's fence and finish their slew repair, early Liberty views at SS and FF for both levels checked against flat timing, the top's sign-off on the lane's early view at FF, latency figures from the run that measures them, a fix stage that routes a pin without access point again and passes a clean round on unchanged, restated clock budgets and top size (runs/r18_release_1_1.rst). |
 
-- `pme_lane` (L15): **SIGNOFF PASS**, 27 checks (`lock` is compared only in the work folder, where
-  the lane's `signoff run --release` on L14, built by the same scripts, passed 29 checks).
-- `pme_top` (T33): **SIGNOFF OPEN**, 27 checks passed and only `ir` open, on its `tool:` row. Setup
-  +9.7 ps at SS, hold +4.3 ps at FF, 227.05 mW.
-- Own checks on L15 and T33: flat timing, check-targets, scan-shift, ir-spread and the Liberty check
-  all pass.
+Release 1.1 is signed off as follows:
+
+- `pme_lane` (L16): **SIGNOFF PASS**, 27 checks. `signoff run --release` on L16 in the work folder,
+  with `lock`, gave SIGNOFF PASS with 29 checks, `record` among them.
+- `pme_top` (T34): **SIGNOFF OPEN**, 27 checks passed and only `ir` open, on its `tool:` row. Setup
+  +14.9 ps at SS, hold +5.0 ps at FF, 226.96 mW.
+- Own checks on L16 and T34: flat timing, check-targets, scan-shift, ir-spread and the Liberty check of
+  the late and early views all pass, and `make handoff` wrote every view with each check a pass.
 
 ## Status
 
-Closed: both levels are built from a clean checkout to GDS and signed off as above, and every own check
-passes. The RTL is frozen (doc/plan.rst, section 9) with one change after freeze: the join orders the two
-records of a set by stamps of that set alone (doc/interface.rst, section 3.4). The floorplans take the
-frozen outlines as fixed values: lane 104.004 x 177.390 um, die 238.248 x 361.260 um (86,069.5 um2).
+Closed: the lane is built from a clean checkout to GDS and signed off, the top is built from a clean
+checkout to its third ECO round and from there to GDS as described above and signed off but for `ir`, and
+every own check passes. The RTL is frozen (doc/plan.rst, section 9) with one change after freeze: the
+join orders the two records of a set by stamps of that set alone (doc/interface.rst, section 3.4). The
+floorplans take the frozen outlines as fixed values: lane 104.004 x 177.390 um, die 238.248 x 361.260 um
+(86,069.5 um2).
 
 Open, each a row in `signoff/pending`:
 
-- `pme_top:ir`, a `tool:` row. `signoff` 1.6d, tried again in T33's run, still puts each lane's whole
-  current at one node and reads 4.3869% on VDD. `make ir-spread`, which spreads each lane's current along
-  its straps, stands in and reads 1.083% on VDD and 0.945% on VSS on T33's power, under the 2% limit.
+- `pme_top:ir`, a `tool:` row. `signoff` 1.6d, tried again in T34's run, still puts each lane's whole
+  current at one node and reads 4.3869% on VDD. `make ir-spread`, which spreads each lane's current
+  along its straps, stands in and reads 1.037% on VDD and 0.897% on VSS on T34's power, under the 2% limit.
 
 Surviving mutants: one of 20 control mutants at the lane (`pme_lane_lookup.sv`, the skid's load enable,
 which is redundant, since the table output cannot change while the skid is valid); none at the top.
 
 Weaknesses known from the runs:
 
-- The flow does not repeat exactly. L15 differs from L14 in the mirroring of two flip-flops at the end of
-  placement, with identical logs, and every later stage differs; the cause inside the tool was not traced.
-  A clean build of this commit may give figures other than those below; how far they spread was not
-  measured.
-- T33's stages before the fix stage come from the clean build of baf9e47, not from a51bff3 from scratch.
-- The ECO rounds' hold repair can put a whole delay cell on a path short by under a picosecond, and
-  legalizes new hold cells outside the passing bus's fence groups; their slew repair after hold stops
-  with RSZ-0074. The fix stage after them makes up for all three; the rounds were not changed.
-- T33's hold margin at FF is 4.3 ps in sign-off and flat timing, below the ECO rounds' 5 ps margin.
-- The Liberty views carry only the late clock-to-output, which is up to 21.1 ps later than flat timing's
-  early arrival, and the lane's views are exact only at the pin edges of this top.
+- The top does not repeat exactly (above): `flow/top/floorplan.tcl` joins the passing bus's flops to
+  their fences in the order of their handle strings, which hold heap addresses. Sorted by name, two fresh
+  floorplans and placements came out byte for byte alike. The change came after this release's build
+  and is not in it, since no clean build with it could be signed off in time.
+- The lane repeats because `optimize_mirroring`, whose order follows the heap, runs alone in a session of
+  its own. A step that is made to share that session again can bring the spread back.
+- The top's sign-off reads the lane's late view at SS, so its hold on paths out of the lanes at SS is
+  judged by flat timing only.
+- The flow's own slack at the top's ports can differ from sign-off's by up to about 3.1 ps, since a
+  session with both corners takes another reference register for the port budgets
+  (runs/r18_release_1_1.rst, section 4). The ECO rounds repair to the flow's figure.
+- The lane's output hold budgets, which the top's hold repair reads, are measured after
+  `write_timing_model`, which may leave the output net's wire out (about 1.5 ps on `beat_credit` at FF).
+- The Liberty views carry no derate, have no early view at TT, and the lane's views are exact only at the
+  pin edges of this top.
 
 ## Tools
 
@@ -115,16 +133,16 @@ check, the top synthesis and the early sign-off of both levels, and ends with a 
 failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with the top on the routed lane's views,
-runs `signoff run --record` at each level and the project's own checks: `make check-targets` (hold-buffer
-and SLVT share, lane utilization, top channel widths), `make flat-timing` (both levels flat in OpenSTA at
-SS and FF with extracted parasitics: skew, insertion, lane latency and port budgets in every placement),
-`make scan-shift` (a pattern through all 20 chains of the final netlists in Icarus) and `make ir-spread`
-(the top's static drop with each lane's current along its straps, from the top sign-off run's power). It
-takes hours and runs outside CI. `make handoff HANDOFF_RUN=NAME` then collects both levels' views (GDS,
-LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, flat-timing, budget and Liberty-check reports)
-into `build/handoff/` with a manifest. `make signoff` runs the own checks beside the two sign-off runs,
-and the IR spread after the top's. For release 1.0 both ran from a clean checkout
-(runs/r17_release.rst): `make handoff HANDOFF_LANE_RUN=L15 HANDOFF_TOP_RUN=T33` started once the lane's
+writes the host and tool versions to `build/host.txt`, runs `signoff run --record` at each level and the
+project's own checks: `make check-targets` (hold-buffer and SLVT share, lane utilization, top channel
+widths), `make flat-timing` (both levels flat in OpenSTA at SS and FF with extracted parasitics: skew,
+insertion, lane latency and port budgets in every placement), `make scan-shift` (a pattern through all 20
+chains of the final netlists in Icarus) and `make ir-spread` (the top's static drop with each lane's
+current along its straps, from the top sign-off run's power). It takes hours and runs outside CI.
+`make handoff HANDOFF_RUN=NAME` then collects both levels' views (GDS, LEF, late Liberty at SS, TT and FF,
+early Liberty at SS and FF, netlists, SPEF, SDC by mode, flat-timing, budget and Liberty-check reports)
+into `build/handoff/` with a manifest. For release 1.1 both ran from a clean checkout
+(runs/r18_release_1_1.rst), `make handoff HANDOFF_LANE_RUN=L16 HANDOFF_TOP_RUN=T34` once the lane's
 sign-off run and flat timing had ended, beside the top's sign-off run, which it does not read.
 
 ## Layout of the repository
@@ -146,4 +164,4 @@ Main targets: `make lane-place`, `make lane-cts`, `make lane-grt`, `make lane-ro
 `make lane-gds`, `make lane-handoff`, `make top-place`, `make top-cts`, `make top-grt`, `make top-final`,
 `make signoff`, `make sim`, `make xcheck`, `make cases`, `make check-floorplan`. The hand-off views of a
 level are its `6_final.gds`, `6_final.v`, `6_final.spef` and `6_final.sdc`, and for the lane also
-`pme_lane.lef` and `pme_lane_{ss,tt,ff}.lib`, all in `build/LEVEL/`.
+`pme_lane.lef`, `pme_lane_{ss,tt,ff}.lib` and `pme_lane_{ss,ff}_early.lib`, all in `build/LEVEL/`.
