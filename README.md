@@ -141,9 +141,10 @@ chains of the final netlists in Icarus) and `make ir-spread` (the top's static d
 current along its straps, from the top sign-off run's power). It takes hours and runs outside CI.
 `make handoff HANDOFF_RUN=NAME` then collects both levels' views (GDS, LEF, late Liberty at SS, TT and FF,
 early Liberty at SS and FF, netlists, SPEF, SDC by mode, flat-timing, budget and Liberty-check reports)
-into `build/handoff/` with a manifest. For release 1.1 both ran from a clean checkout
-(runs/r18_release_1_1.rst), `make handoff HANDOFF_LANE_RUN=L16 HANDOFF_TOP_RUN=T34` once the lane's
-sign-off run and flat timing had ended, beside the top's sign-off run, which it does not read.
+into `build/handoff/` with a manifest. For release 1.1 (runs/r18_release_1_1.rst) `make signoff` ran
+from a clean checkout up to the top's fix stage, the top's later stages and checks ran as their own
+targets in the same clone, and `make handoff HANDOFF_LANE_RUN=L16 HANDOFF_TOP_RUN=T34` ran once the
+lane's sign-off run had ended, beside the top's sign-off run, which it does not read.
 
 ## Layout of the repository
 
