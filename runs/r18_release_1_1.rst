@@ -1,11 +1,12 @@
-=========================================================================
-L16, T34, L17 and T35: Repeatable Build, Mended Rounds, Release 1.1
-=========================================================================
+==================================================================
+L16, T34, L17 and T35: Repeatable Lane, Mended Rounds, Release 1.1
+==================================================================
 
-This record covers release 1.1 on the frozen RTL. It finds why the flow did not repeat and fixes it in
-the flow, mends the top's ECO rounds at their cause, adds early Liberty views at both levels, and signs
-both levels off again from a clean checkout. Every run ran on this machine, whose host is given in
-section 1. Every figure below names its run.
+This record covers release 1.1 on the frozen RTL. It finds why the flow did not repeat, fixes the lane's
+cause in the flow and finds the top's, mends the top's ECO rounds at their cause, adds early Liberty views
+at both levels, and signs both levels off again, the lane from a clean checkout and the top from a clean
+checkout up to its fix stage (section 1). Every run ran on this machine, whose host is given in section 1.
+Every figure below names its run.
 
 1. What Ran
 ===========
