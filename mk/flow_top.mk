@@ -114,8 +114,13 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/4_place.odb flow/top/place_image.tcl
 TOP_ROUTE_THREADS ?= 6
 TOP_LANE_GDS      ?= $(LANE_BUILD)/6_final.gds
 
-# Signals route on M2 to M7 and the tree on M4 to M7, near the M5 wires that
-# the tree was built for; M8 and M9 carry power alone. The bus inputs have
+# Signals route on M2 to M7; M8 and M9 carry power alone. The global router
+# gives the clock range only to clock nets without a register clock pin: the
+# root, the spine's upper levels and the lane hub. They take M6 and M7, since
+# with M4 to M7 the router laid 87 um of the 111 um net from the root buffer
+# to the lane hub on M5 and moved the lane pins 12.6 ps later (run T36);
+# with M6 to M7 it runs on M7 and the pins stood 14 to 19 ps earlier at
+# global routing. Leaf nets keep M2 to M7. The bus inputs have
 # little setup room at SS, so hold repair takes only the two smallest delay
 # cells, after three HB4xp67 took 400 ps of one input's 371 ps (run T07).
 # Its margin is 5 ps, since the ECO stage repairs hold again on extracted
@@ -130,7 +135,7 @@ TOP_ROUTE_ENV = $(TOP_ENV) \
   THREADS=$(TOP_ROUTE_THREADS) \
   MIN_ROUTING_LAYER=M2 \
   MAX_ROUTING_LAYER=M7 \
-  MIN_CLOCK_LAYER=M4 \
+  MIN_CLOCK_LAYER=M6 \
   ROUTING_ADJUSTMENT=0.25 \
   UPPER_ROUTING_LAYERS=M6-M7 \
   UPPER_ROUTING_ADJUSTMENT=0.10 \
