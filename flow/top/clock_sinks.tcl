@@ -251,10 +251,13 @@ proc balance_levels { block inner prefix refresh } {
 # their clock pins spread over 29 ps (run T16), which put the core sinks
 # 105 ps apart. Each pin more than a threshold earlier than the latest gets a
 # delay buffer ahead of the buffer beside it, a round at a time, with the
-# parasitics brought up to date after each round.
+# parasitics brought up to date after each round. On T36's tree every lane
+# took one, so that the cell's delay adds to every lane pin: the SLVT cell
+# took 25.5 ps where the LVT one took 31.6 ps, and left the pins 3.2 ps
+# apart against 3.4 ps.
 proc balance_lane_pins { block threshold prefix refresh } {
   set lane_names [dict get [clock_sink_groups $block] lanes]
-  set delay_cell BUFx2_ASAP7_75t_$::primary_vt
+  set delay_cell BUFx2_ASAP7_75t_SL
   set dbu        [$block getDbUnitsPerMicron]
   set values     [arrivals $lane_names]
   set before     [expr { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] }]
