@@ -82,7 +82,7 @@ that covers each.
 |      | two chains, above the 1,300 limit.             |          | top.                                     | lane's chains, the top's scan stitch,      |
 |      |                                                |          |                                          | which stops on a chain over 1,300, and     |
 |      |                                                |          |                                          | ``make scan-shift`` through all 20 chains  |
-|      |                                                |          |                                          | of both final netlists (runs L18 and T36). |
+|      |                                                |          |                                          | of both final netlists (runs L20 and T40). |
 +------+------------------------------------------------+----------+------------------------------------------+--------------------------------------------+
 | R10  | In the sustained workload the completing beat  | Medium   | Without contention is defined as the     | ``+test=latency`` sends isolated one- and  |
 |      | waits in its lane FIFO, so a correct candidate |          | lane's beat FIFO, hit queue and          | two-beat segments at the set value of      |
@@ -108,17 +108,17 @@ that covers each.
 | S2   | The lane's tree, built from its ``clk`` pin to | Medium   | The lane budget is set to the built      | ``make flat-timing`` measures the spread   |
 |      | 4,594 flip-flops, 30 clock gates and 8 macro   |          | tree, 310 ps, and the spine registers    | over every core flip-flop and macro clock  |
 |      | clock pins, has a mean insertion of 310 ps and |          | are placed at the lane mean. The four    | pin of both levels at SS and FF, and the   |
-|      | a 65 ps spread (run C01), against the plan's   |          | clock pins of the join ways share one    | lane latency in each placement. Run T36 on |
-|      | 200 ps +/- 20 ps. Spine registers timed to the |          | buffer, so the join's one-cycle loop     | L18 gave 88.3 ps at SS and 69.4 ps at FF,  |
-|      | planned 370 ps would sit 110 ps before the     |          | sees no skew between them.               | every lane within 0.8 ps of the lane alone |
+|      | a 65 ps spread (run C01), against the plan's   |          | clock pins of the join ways share one    | lane latency in each placement. Run T40 on |
+|      | 200 ps +/- 20 ps. Spine registers timed to the |          | buffer, so the join's one-cycle loop     | L20 gave 82.9 ps at SS and 61.2 ps at FF,  |
+|      | planned 370 ps would sit 110 ps before the     |          | sees no skew between them.               | every lane within 1.1 ps of the lane alone |
 |      | lane registers, past the 100 ps skew limit.    |          |                                          | at SS and FF (passed).                     |
 +------+------------------------------------------------+----------+------------------------------------------+--------------------------------------------+
-| S3   | The top's port budgets are taken from the      | High     | None in the constraints, which count     | Run T36's sign-off run: setup +27.0 ps at  |
-|      | ideal clock at the ``clk`` pin, as the         |          | every top budget from the mean clock     | SS and hold +5.0 ps at FF over every path, |
+| S3   | The top's port budgets are taken from the      | High     | None in the constraints, which count     | Run T40's sign-off run: setup +34.8 ps at  |
+|      | ideal clock at the ``clk`` pin, as the         |          | every top budget from the mean clock     | SS and hold +5.1 ps at FF over every path, |
 |      | Pachanga-PME Integration Notes first stated.   |          | arrival at the port registers            | ports included, the port registers within  |
 |      | ``pbuf_out`` (445 ps outside) and ``in_ready`` |          | (``at_mean_arrival``). The Pachanga-PME  | the clocks check's window of their mean    |
 |      | (400 ps outside) leave spine registers clocked |          | Integration Notes, section 2, now state  | (16 of 16 items), and hold buffers at      |
-|      | over 400 ps after the pin, which leaves 43 ps  |          | this, and the chip balances its tree to  | 8.10% of cell area                         |
+|      | over 400 ps after the pin, which leaves 43 ps  |          | this, and the chip balances its tree to  | 8.33% of cell area                         |
 |      | and 88 ps for clock-to-output and wire, so     |          | ``clk`` with the engine's insertion      | (``make check-targets``).                  |
 |      | both fail setup. An input with a minimum of 0  |          | delay.                                   |                                            |
 |      | needs hold delay for the whole latency of its  |          |                                          |                                            |
@@ -143,10 +143,10 @@ that covers each.
 |      | 1 is evicted. The newer record is the victim   |          | section 3.4).                            | (``make model-test``).                     |
 |      | about as often as the older one.               |          |                                          |                                            |
 +------+------------------------------------------------+----------+------------------------------------------+--------------------------------------------+
-| S6   | The top's IR drop is solved without the lanes' | Medium   | None in the configuration. The top's     | Run T36's sign-off run after the lane's    |
-|      | current. A top sign-off run that reads the     |          | sign-off run counts each lane at the     | run on L18 (72.7 mA per lane), and         |
-|      | lane's folder while the lane's own run has     |          | power of the lane's own sign-off run,    | ``make ir-spread`` on it (321.4 mA in all, |
-|      | emptied it counts each lane at 0 mW and passes |          | which must have passed on the same GDS   | 0.957% on VDD and 0.839% on VSS).          |
+| S6   | The top's IR drop is solved without the lanes' | Medium   | None in the configuration. The top's     | Run T40's sign-off run after the lane's    |
+|      | current. A top sign-off run that reads the     |          | sign-off run counts each lane at the     | run on L20 (72.7 mA per lane), and         |
+|      | lane's folder while the lane's own run has     |          | power of the lane's own sign-off run,    | ``make ir-spread`` on it (321.3 mA in all, |
+|      | emptied it counts each lane at 0 mW and passes |          | which must have passed on the same GDS   | 1.038% on VDD and 0.893% on VSS).          |
 |      | at 0.92%, although the four lanes draw most of |          | and RTL, and ``make signoff`` runs the   |                                            |
 |      | the engine's current through the top's grid.   |          | lane's first. ``make ir-spread`` reads   |                                            |
 |      |                                                |          | the same lane figure.                    |                                            |

@@ -43,11 +43,11 @@ Manifest   One file                      Size, checksum, run and commit of every
 ====================
 
 ``clk`` enters at the north edge at the spine and runs at 1.125 GHz. Flat timing of both levels with
-extracted parasitics (run T36 on lane run L18) puts every one of the 22,221 core flip-flops and macro
-clock pins at most 586.0 ps after the pin at SS, all within 88.3 ps, and at most 362.3 ps after it at FF,
-within 69.4 ps. The limits are 600 ps of insertion delay and 100 ps of skew. The mean clock arrival at the
-engine's 3,835 ``clk`` port registers is 485.9 ps at SS and 292.4 ps at FF, and at its 85 ``reg_clk``
-registers 288.2 ps and 169.1 ps (``make budget-report``, run T36).
+extracted parasitics (run T40 on lane run L20) puts every one of the 22,221 core flip-flops and macro
+clock pins at most 552.7 ps after the pin at SS, all within 82.9 ps, and at most 338.5 ps after it at FF,
+within 61.2 ps. The limits are 600 ps of insertion delay and 100 ps of skew. The mean clock arrival at the
+engine's 3,835 ``clk`` port registers is 473.1 ps at SS and 282.7 ps at FF, and at its 85 ``reg_clk``
+registers 299.7 ps and 174.2 ps (``make budget-report``, run T40).
 
 The port budgets of section 3 count from that mean arrival. The chip's tree must therefore drive the
 ``clk`` pin like one sink whose insertion delay is the engine's mean port register arrival, so that the
@@ -144,25 +144,25 @@ high and both clocks at 100 MHz, and the exact chain lengths are read from the s
 
 ``make handoff`` writes the whole skew and insertion reports of flat timing (``clock_arrival_ss.txt`` and
 ``clock_arrival_ff.txt``, every core sink with its late and early arrival) and the budget report. The
-excerpt below is from run T36 on lane run L18 (``budget_report.txt``, section 1): the rising clock's
+excerpt below is from run T40 on lane run L20 (``budget_report.txt``, section 1): the rising clock's
 arrival at the 22,221 core sinks, flip-flops of both levels and macro clock pins, from the ``clk`` pin in
 functional mode, in ps.
 
 ::
 
    corner  sinks  late min      mean       max    skew early min      mean       max
-   SS      22221     497.7     535.8     586.0    88.3     434.1     466.5     514.4
-   FF      22221     292.9     322.8     362.3    69.4     257.7     283.1     320.9
+   SS      22221     469.8     506.8     552.7    82.9     406.5     440.7     484.8
+   FF      22221     277.3     302.4     338.5    61.2     242.2     265.0     298.3
 
-Each lane's latency from its ``clk`` pin is within 0.8 ps of the lane alone in all four placements at SS
+Each lane's latency from its ``clk`` pin is within 1.1 ps of the lane alone in all four placements at SS
 and FF (``flat_timing_func_ss.txt`` and ``_ff.txt``, section 3).
 
 Each level has a late and an early Liberty view at SS and FF, and a late view at TT. The late views give
 every arc as ``write_timing_model`` writes it, with the latest clock to output, and serve setup and every
 check that takes the late side. The early views differ only in the clock to output of each output, which
 is the earliest arrival at that output, and serve hold. A chip's hold check at an engine output must read
-an early view, since the late view's clock to output is up to 22.4 ps later at SS and 10.8 ps later at FF
-(run T36). The input arcs of both views are the same, and their ``hold_rising`` arcs are the hold side.
+an early view, since the late view's clock to output is up to 22.3 ps later at SS and 10.7 ps later at FF
+(run T40). The input arcs of both views are the same, and their ``hold_rising`` arcs are the hold side.
 The views carry no derate, and the chip applies its own.
 
 ======================  =====================================  ==========================================
@@ -175,9 +175,9 @@ Typical timing, power   TT                                     ``pme_top_tt.lib`
 ======================  =====================================  ==========================================
 
 The Liberty check compares every port arc of both views with flat timing of the routed levels, the early
-clock to output with flat timing's earliest arrival, and fails beyond 5 ps. Both levels' late and early views pass at SS and FF (run T36 on
-lane run L18). The top's worst arc is the early clock to output of ``pbuf_out[493]``, 2.77 ps early at SS,
-and its setup and hold arcs are within 2.66 ps. The lane's arcs are within 0.39 ps. The lane's views
+clock to output with flat timing's earliest arrival, and fails beyond 5 ps. Both levels' late and early views pass at SS and FF (run T40 on
+lane run L20). The top's worst arc is the late clock to output of ``pbuf_out[117]``, 4.65 ps early at FF,
+within the 5 ps, and its setup and hold arcs are within 2.54 ps. The lane's arcs are within 0.39 ps. The lane's views
 are written at the edges that the top gives its pins in each corner (22, 15 and 11 ps on ``clk`` at SS, TT
 and FF), so a lane view used in another top is exact only at those edges.
 

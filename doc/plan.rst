@@ -154,7 +154,7 @@ Total (estimate)                                     4,045
 
 With about 90 flip-flops on ``reg_clk`` and about 10,900 other cells, the top level was first estimated at
 15,000 cells and about 2,700 um² with the 10% allowance, plus the 281 um² queue macro. Synthesis gave
-9,877 cells, and the routed top holds 17,651 cells in 2,850.4 um² (run T36). Clock tree, port
+9,877 cells, and the routed top holds 17,784 cells in 2,856.7 um² (run T40). Clock tree, port
 and repair buffers and the hold cells of the passing bus and the ports make up the difference, so the
 plan now takes the routed size. The engine's size against the specification's about 111,000 cells and
 25 memories is listed below.
@@ -164,12 +164,12 @@ Level                                  Cells after       Cells routed      Memor
                                        synthesis
 =====================================  ================  ================  ==========
 ``pme_lane``, each of four             19,404            24,515            6
-``pme_top`` without the lanes          9,877             17,651            1
-Engine                                 87,493            115,711           25
+``pme_top`` without the lanes          9,877             17,784            1
+Engine                                 87,493            115,844           25
 =====================================  ================  ================  ==========
 
 Each lane holds four table macros and two join ways, and the top holds the candidate queue. The routed
-counts are of runs L18 and T36, without fill, tap and decap cells.
+counts are of runs L20 and T40, without fill, tap and decap cells.
 
 
 5. Floorplan
@@ -185,7 +185,7 @@ The routed lane and the routed top are shown below side by side.
 
 ==================================  ==================================
 |lane_route|                        |top_route|
-Routed lane (run L18)               Routed top (run T36)
+Routed lane (run L20)               Routed top (run T40)
 ==================================  ==================================
 
 5.1 Lane outline
@@ -277,7 +277,7 @@ Spine rows         23.76 x 356.940 um     440 sites between halos of 1.08 um to 
                                           (8,480.9 um²)
 =================  =====================  ==========================================================
 
-The spine rows hold 2,850 um² of cells (run T36) and the 281 um² queue macro, about 37% of their area, so
+The spine rows hold 2,857 um² of cells (run T40) and the 281 um² queue macro, about 37% of their area, so
 the spine's width is set by wiring rather than area. The north half of the spine carries about 760
 vertical wires (the 544-bit passing bus, 184 ingress wires, clock, reset and test), against 540 M5 and 405
 M7 tracks in 25.92 um before power. Top-level wires that do not fit run on M6 and M7 over the lanes.
@@ -287,7 +287,7 @@ port registers, the slot buffers and the merge lie at mid-height beside the lane
 (R0, pins toward the spine's centre line), the output stage, the second passing-bus stage and the
 ``reg_clk`` logic lie near the south edge. Rows stand only in the spine, so every channel, between lanes
 and between a lane and the die edge, is plain. The routed channels measure 2.136 to 2.202 um with no cell
-in them (run T36), against the 12 um limit.
+in them (run T40), against the 12 um limit.
 
 The top pins are placed by interface as listed below.
 
@@ -337,40 +337,36 @@ the pin inside the lane, so that the lane sees in place the edge it was timed wi
 and T27 to T29"). That driver and the lane's entry buffers add a stage, and the released tops put the lane
 pins at 205.8 to 210.1 ps (run T33) and 216.5 to 220.4 ps (run T34). The segment budget was therefore restated
 at 210 ps, +/- 15 ps, and the insertion budget at 580 ps, 20 ps inside the specification's 600 ps. The
-lane's own tree put its sinks at 260.0 to 341.5 ps in runs L15 to L18, centred on 301 ps, so its budget is
-restated at 300 ps, +/- 45 ps. The design was built to the budgets below, at SS. The release build (run
-T36) exceeds two of them, as the table says: its lane pins and its insertion delay stand about 20 ps later
-than T34's, within the specification's limits of 600 ps of insertion and 100 ps of skew.
+lane's own tree put its sinks at 260.0 to 341.5 ps in runs L15 to L20, centred on 301 ps, so its budget is
+restated at 300 ps, +/- 45 ps. The design is built to the budgets below, at SS, and the release build
+(run T40) meets each of them.
 
 ==================================  =====================  ==========================================  ==========
 Segment                             Budget at SS           Measured                                    Run
 ==================================  =====================  ==========================================  ==========
-Clock pin to each lane ``clk`` pin  210 ps, +/- 15 ps      240.2 to 243.8 ps routed, SS, flat:         T36
-                                                           exceeded by up to 18.8 ps
-Lane pin to lane sinks              300 ps, +/- 45 ps      260.0 to 341.5 ps alone, extracted, SS      L18
-Lane sinks in each placement        Lane alone, +/- 5 ps   +0.7 to +0.8 ps at SS and FF against the    T36
+Clock pin to each lane ``clk`` pin  210 ps, +/- 15 ps      209.0 to 210.2 ps routed, SS, flat          T40
+Lane pin to lane sinks              300 ps, +/- 45 ps      260.0 to 341.5 ps alone, extracted, SS      L20
+Lane sinks in each placement        Lane alone, +/- 5 ps   +0.6 to +1.1 ps at SS and FF against the    T40
                                                            lane alone, flat
-All core sinks, spread              100 ps at most         88.3 ps at SS, 69.4 ps at FF, flat          T36
-Insertion delay                     580 ps at most         586.0 ps at SS, 362.3 ps at FF, flat:       T36
-                                                           exceeded by 6.0 ps at SS
+All core sinks, spread              100 ps at most         82.9 ps at SS, 61.2 ps at FF, flat          T40
+Insertion delay                     580 ps at most         552.7 ps at SS, 338.5 ps at FF, flat        T40
 ==================================  =====================  ==========================================  ==========
 
-The lane pins stood at 218.4 to 223.0 ps at global routing in T36 and 21 to 22 ps later once routed and
-extracted, against 10 ps later in T34, on the same tree: the same buffers, masters and locations from the ``clk`` pin
-through the root buffer ``wire3211`` and the lane hub ``clklane_hub3210`` to each lane pin. Timed at SS
-on each run's final database and extraction, the root's 111 um net to the hub takes 35.3 ps in T36
-against 22.7 ps in T34, since the router laid 87 um of it on M5 and 25 um on M7, where T34's ran 111 um
-on M7, and its extracted resistance summed over its segments is 2,435 ohm against 1,797 ohm for nearly
-the same capacitance (23.0 against 23.2 fF); the hub's input slew rises to
-109.5 ps from 74.2 ps and its delay by 3.2 ps, and the ``clk`` input net adds 4.5 ps. Every core sink
-hangs behind that net, so the spread did not grow and only the insertion delay and the segment moved.
-The budgets are not restated again. The trunk from the root to the hubs needs a routing rule of its own
-(a layer range on M7, or wider wire), so that routing cannot put it on M5; that change is not made in
-this release.
+Release 1.1's build (run T36) exceeded two of these budgets, with its lane pins at 240.2 to 243.8 ps and
+its insertion delay at 586.0 ps: the global router, which then had M4 to M7 for the tree's upper nets,
+laid 87 um of the 111 um net from the root buffer ``wire3211`` to the lane hub ``clklane_hub3210`` on M5,
+where T34's ran on M7 (2,435 against 1,797 ohm). The router gives the clock layer range only to clock
+nets that reach no register clock pin, and the top now gives them M6 and M7, so that the trunk runs on
+M7. The delay cell that balances the four lane pins, which each lane's branch takes, is now SLVT. On the
+same tree the two changes took the lane pins from 218.4 to 223.0 ps to 197.2 to 198.4 ps at global
+routing, and routed they stand at 209.0 to 210.2 ps (run record "T38 to T40 and L20"). The net from the
+``clk`` pin to the root buffer, about 68 um on M7, still moves with its neighbours: with the same wires
+it held 16.5 fF after T40's detailed route and 10.7 fF once the first ECO round had routed every signal
+net again, and the root buffer's input arrival fell from 43.3 ps to 31.8 ps.
 
-The lane's sinks spread over 81.5 ps alone (run L18), nearly the whole budget. The top therefore sets the middle
+The lane's sinks spread over 81.5 ps alone (run L20), nearly the whole budget. The top therefore sets the middle
 of the spine's range on that of the lanes rather than their means (runs T02 to T10), and matches the four
-lane pins to within a few picoseconds, 3.6 ps routed in run T36. Flat timing of both levels with
+lane pins to within a few picoseconds, 1.2 ps routed in run T40. Flat timing of both levels with
 extracted parasitics (``make flat-timing``) measures the spread over every core flip-flop and macro clock
 pin of both levels, and each lane's latency in its placement against the lane alone. Its budget report
 gives the mean arrival at the top's port registers, with which the chip balances its tree (Pachanga-PME
@@ -407,10 +403,10 @@ Inputs are driven by an ``SDFHx1_ASAP7_75t_R`` and the clock pin by a ``BUFx4_AS
 4 fF for setup and 0.7 fF for hold, a spine cell at the halo's edge (0.5 fF of pin and 1 um of wire), which
 gives the earliest output arrival.
 
-Flat timing of run T36 on lane run L18 measures the budgets in every placement. The functional ports take
-at most 206.5 ps outside the lane at SS, and their earliest arrival is 13.2 ps after the minimum at FF.
-The scan inputs take up to 492.7 ps outside the lane and the scan outputs up to 561.4 ps at SS, within the
-621.6 ps of the split above, and every scan pin meets its minimum with 33.7 ps or more at FF.
+Flat timing of run T40 on lane run L20 measures the budgets in every placement. The functional ports take
+at most 218.7 ps outside the lane at SS, and their earliest arrival is 10.8 ps after the minimum at FF.
+The scan inputs take up to 518.5 ps outside the lane and the scan outputs up to 515.0 ps at SS, within the
+621.6 ps of the split above, and every scan pin meets its minimum with 48.3 ps or more at FF.
 
 6.3 Crossings and exceptions
 ----------------------------

@@ -77,16 +77,16 @@ pme_top,bench_throughput_gbps,144.14
 pme_top,bench_workload_candidates_received,1065
 pme_top,bench_workload_cycles,23603
 pme_top,bench_workload_register_requests_back_to_back,151
-pme_top,cell_area_um2,2850.42
+pme_top,cell_area_um2,2856.73
 pme_top,core_area_um2,83498.3
 pme_top,die_area_um2,86069.5
 pme_top,excepted_endpoints,1002
 pme_top,exceptions,12
-pme_top,hold_slack_ns,0.00501
+pme_top,hold_slack_ns,0.005068
 pme_top,max_delays_ns,0.888
 pme_top,period_ns,0.888
-pme_top,power_mw,226.981
-pme_top,setup_slack_ns,0.026988
+pme_top,power_mw,226.919
+pme_top,setup_slack_ns,0.034785
 pme_top,synth_cells,9877
 pme_top,timed_endpoints,18782
-pme_top,wire_length_um,377244
+pme_top,wire_length_um,377878
