@@ -111,7 +111,10 @@ nothing of it is used.
 
 Every lane database, netlist, Liberty view, early view and LEF of L20 equals L18's byte for byte (``cmp``),
 as do the top's synthesis netlist, floorplan and placement against T36's: neither change reaches them.
-T40's tree stage equals T38's, and its global routing database T39's, byte for byte.
+T40's tree stage equals T38's, and its global routing database T39's, byte for byte. Once the release
+build had ended, its global and detailed routing stages were run again from T40's tree stage, in a
+checkout of 374ce01 with a build folder of its own and 6 threads (09:34 to 09:58): both databases equal
+T40's byte for byte.
 
 4. The Top's ECO Rounds
 =======================
@@ -257,9 +260,10 @@ is the lane's internal path in both (``u_laneN/hit_bits[4]_reg`` to the hit queu
 8. Not Done
 ===========
 
-- The top of release 1.2 was built in one clean clone. Its tree and global routing stages equal those of
-  the trials built beside it, but no second clone was built to GDS, so repeatability past global routing
-  rests on release 1.1's two clones and on the flow's unchanged order.
+- The top of release 1.2 was built in one clean clone. Its tree, global routing and detailed routing
+  stages were repeated byte for byte (section 3), but its ECO rounds and final stages were not built a
+  second time, so their repeatability rests on release 1.1's two clones and on the rounds' unchanged
+  order.
 - The net from the ``clk`` pin to the root buffer is held by no rule, and its neighbours moved the lane
   pins by about 15 ps between detailed routing and the first round (section 5).
 - The lane pins' balance gives every lane branch one delay cell; a balance that sizes the cells to each

@@ -105,9 +105,9 @@ Weaknesses known from the runs:
   branch (runs/r20_release_1_2.rst, section 2), whose delay is common to all four.
 - The top's worst signal slew at SS is 315.2 ps against the 320 ps limit.
 - Repeatability: release 1.1's two clean clones gave the same layouts byte for byte. Release 1.2's top was
-  built in one clean clone; its tree stage equals a trial's built beside it, and its global routing
-  database another trial's run with 4 threads in place of 6, byte for byte. The lane of release 1.2 is
-  that of release 1.1 byte for byte.
+  built in one clean clone; its tree, global routing and detailed routing stages were built again and
+  came out byte for byte alike, but its ECO rounds were not. The lane of release 1.2 is that of release
+  1.1 byte for byte.
 - The lane repeats because `optimize_mirroring`, whose order follows the heap, runs alone in a session of
   its own. A step that is made to share that session again can bring the spread back.
 - The top's sign-off reads the lane's late view at SS, so its hold on paths out of the lanes at SS is
