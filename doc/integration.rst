@@ -185,3 +185,10 @@ The top's own sign-off reads one lane view per corner: the late SS view at the s
 binds, and the early FF view at the fast corner, where hold binds and setup has over 150 ps to spare.
 Hold at SS on paths out of the lanes is therefore judged by flat timing, which times both levels from
 their netlists and parasitics and is the evidence for hold on every path out of a lane.
+
+The kit has one view of each macro, ``fakeram_256x128`` for the tables and ``fakeregfile_128x64`` for the
+join ways and the candidate queue, characterised at 0.7 V and 25 C. The engine is timed at SS and FF from
+that view with a cell derate of 0.90 early and 1.10 late, so every SS and FF figure on a path to or from a
+macro is an estimate. That holds for the engine's internal setup and hold, for the setup margin at FF given
+above, and for the ``cand_ready`` arcs of the top's SS and FF views, whose path reaches the read enable of
+the candidate queue.

@@ -79,6 +79,7 @@ The feeder must follow these rules:
 * The segments of one lane arrive one after another. Between the first and the last beat of a segment, no
   beat of another segment on the same lane is sent.
 * Each later segment of a flow starts three bytes before the end of the previous one (section 2.4).
+* Every segment except the last of a flow holds at least three bytes.
 
 Matches are specified only for traffic that follows these rules.
 
@@ -110,8 +111,12 @@ beat of a segment, 16 on later beats, section 3.3), so a lane takes one full bea
 beats of all four lanes interleaved, the ingress accepts one full beat per cycle, 16 bytes at 1.125 GHz or
 144 Gb/s. Only full beats carry that rate, so throughput is stated for segments whose length is a multiple
 of 16 bytes. A long segment sent alone runs at one lane's rate, 4 bytes per cycle or 36 Gb/s, because the
-lane's FIFO fills and the beats behind it wait. A lookup with h hits, h above two, holds the scan for
-ceil(h / 2) - 1 cycles (section 3.3), which lowers the rate and is counted as stall cycles.
+lane's FIFO fills and the beats behind it wait.
+
+A group's lookup with h hits, h above two, keeps the hit select for ceil(h / 2) cycles (section 3.3). The
+next group, already read from the table, waits in a skid register, and a later group that is ready to be
+looked up is held for ceil(h / 2) - 1 cycles, which lowers the rate and is counted as stall cycles. Where
+no such group is ready, nothing is held or counted.
 
 
 3. Matching
@@ -161,8 +166,9 @@ Bits    Field           Meaning
 
 A piece is stored in bucket piece_bucket(word) with tag piece_tag(word). A signature has 1 to 8 pieces,
 indexed 0 to count field, and every entry of a signature must carry the same count field. Behaviour is
-specified only for tables that follow these rules. After a core reset every entry reads zero and so is
-invalid.
+specified only for tables that follow these rules. A table may still hold only some pieces of a
+signature, as during a reload. A piece index above the count field is allowed and is handled as section
+3.4 states. After a core reset every entry reads zero and so is invalid.
 
 3.3 Scan positions and hits
 ---------------------------
@@ -181,8 +187,9 @@ j, and all four entries of its bucket are compared.
 A hit is a valid entry whose tag equals the tag of the position's piece. Its anchor is the stream offset of
 b0 minus the entry's piece offset, modulo 2^24. Hits are ordered by position (increasing stream offset) and
 then by entry index 0 to 3. This hit order fixes the order of the lane's candidates. The hit select moves
-up to two hits per cycle, in hit order, into a 16-entry hit queue. A lookup with more hits, or a full hit
-queue, holds the scan without losing or repeating any lookup.
+up to two hits per cycle, in hit order, into a 16-entry hit queue. A group's lookup (all P positions
+together) with more than two hits, or a full hit queue, holds the scan without losing or repeating any
+lookup.
 
 3.4 Join
 --------
@@ -214,6 +221,9 @@ way 0.
 The set index is the XOR of the seven 7-bit fields of the 49-bit key {3'b000, anchor, signature, flow}, that
 is of key[6:0], key[13:7] and so on up to key[48:42]. For example, flow 0x123, signature 0x2A5 and anchor
 0xFFFFFE give set 0x5A.
+
+A lane sends at most four candidates in five cycles (section 9.3), so a run of hits that each complete is
+taken at that rate.
 
 
 4. Candidates
@@ -256,13 +266,14 @@ is the number of the edge after which ``cand_valid`` is first high with the cand
 edges without contention. Without contention means that, from the acceptance of the completing beat, the
 lane's beat FIFO, hit queue and candidate FIFO and the spine's candidate queue are empty and ``cand_ready``
 is high. An earlier beat of the same lane that is still on its way to the FIFO or still being scanned is
-contention, and so are hits of the completing beat that queue for the join ahead of the completing hit.
+contention, and so is an earlier beat of any lane that still waits in the ingress buffer. Hits of the
+completing beat that queue for the join ahead of the completing hit are contention too.
 
 Without contention the candidate comes at edge 15 + g, where g is the scan group of the completing position
 (0 to ceil(positions / P) - 1). At P = 4 this is edge 18 at the latest. When the completing beat gives more
 than one hit per lookup up to the completing hit, the join takes them one per cycle. The candidate then
 comes at most f edges later, where f is the number of hits ahead of the completing hit in hit order, less
-one for each earlier lookup they come from. The 21-edge limit therefore also holds for f up to 3. With
+one for each earlier group they come from. The 21-edge limit therefore also holds for f up to 3. With
 other contention the latency is not bounded.
 
 
@@ -308,7 +319,8 @@ Address        Name            Access    Reset        Description
 0x004 to 007   STAGE0 to 3     RW        none         Entries 0 to 3 of the bucket to commit
 0x008          COMMIT          WO, RO    none         A write names a bucket in bits 7:0, which the staging
                                                       words overwrite in every copy of every lane (in-band).
-                                                      A read returns the last bucket committed in bits 7:0.
+                                                      A read returns the last bucket committed in bits 7:0,
+                                                      other bits 0.
 0x009          TABLE_READ      RW        0x00000000   A write names a bucket in bits 7:0, a copy below P in
                                                       bits 10:8 and a lane in bits 13:12 (in-band). A read
                                                       returns those fields as last written, other bits 0.
@@ -351,12 +363,12 @@ n    Counter       Counts
 2    hits          Hits that enter the hit queue
 3    candidates    Candidates given by the join
 4    evictions     Allocations whose victim was valid
-5    stalls        Cycles in which the scan has a group ready but is held by the hit select or a
-                   full hit queue
+5    stalls        Cycles in which a group that is ready to be looked up is held by the hit select
+                   or a full hit queue
 ===  ============  =================================================================================
 
-A read returns the counter at one ``clk`` edge while the access is performed (section 7). Once the engine
-is idle, with every candidate delivered and no beat accepted for 32 cycles, reads return exact totals.
+A read returns the counter at one ``clk`` edge while the access is performed (section 7). Once no beat has
+been accepted for 4,096 cycles, with ``cand_ready`` high throughout, reads return exact totals.
 
 
 7. Ordering
@@ -386,7 +398,10 @@ Table reads and RDATA0 to RDATA3               A read of RDATA0 to RDATA3 return
                                                reset, whatever its lane and copy.
 Commit and open join records                   A commit does not touch the join. A record opened under
                                                the old entries stays until it completes or is evicted,
-                                               and it can complete with hits on the new entries.
+                                               and it can complete with hits on the new entries. Where
+                                               the commit changes the signature's count field,
+                                               completion and the candidate's count field follow the
+                                               completing hit's count field.
 Staging writes and a commit                    They cannot meet, because the commit holds the register
                                                port until every lane has written the bucket. A staging
                                                write after the commit's ``reg_ack`` changes only later
@@ -399,7 +414,8 @@ Counter clear and events of earlier beats      The clear acts at its place in th
                                                waits there until every hit of earlier beats has left
                                                the join. Every event of an earlier beat is cleared,
                                                candidates and evictions included, and every event of a
-                                               later beat is counted.
+                                               later beat is counted. For a beat still in the ingress
+                                               buffer while the clear is pending, the order is free.
 Hits to one join set                           Each hit sees the set as every earlier hit left it, in the
                                                bitmap, the victim choice and the stamps. This holds for
                                                hits in consecutive cycles too, where the join forwards
@@ -440,9 +456,9 @@ Reset                  Effect
                        that ends. STAGE0 to STAGE3, COMMIT and the register side keep their values. The passing
                        bus is not affected.
 ``reg_rst_n`` alone    The register side drops the request it holds, keeps ``reg_ack`` low and takes no request
-                       until the core is idle. An access that was not acknowledged may or may not have been
-                       performed, and it is never acknowledged. Traffic and the core registers are not
-                       affected.
+                       until the core is idle. An access that was not acknowledged is performed as a whole (a
+                       commit in every lane and copy) or not at all, and it is never acknowledged. Traffic
+                       and the core registers are not affected.
 both                   Both of the above, released in either order.
 =====================  =========================================================================================
 
@@ -470,15 +486,18 @@ new request can never receive the reply to an older one.
 
 No port accepts a transfer while the logic behind it is in reset. ``rst_n`` reaches the core logic through
 the synchronizer and three register stages, so the core enters reset at the sixth or seventh ``clk`` edge
-after ``rst_n`` falls. ``in_ready`` is low before that edge, and no beat is accepted from it on. Beats
-accepted earlier and candidates not yet taken are discarded. ``cand_valid`` is low from the first reset
-edge until a new candidate is found.
+after ``rst_n`` falls. ``in_ready`` and ``cand_valid`` are low before that edge, so no beat or candidate
+is transferred from it on. Beats accepted earlier and candidates not yet taken are discarded, and
+``cand_valid`` stays low until a new candidate is found.
 
 The spine and the four lanes leave reset in the same cycle, the sixth or seventh edge after ``rst_n`` rises.
 ``in_ready`` then stays low for at least 256 cycles while the tables are cleared, and a beat or register
-request offered in the first cycle after the reset ends waits for the clear. Likewise, while the register
-side is in reset ``reg_ack`` is low and no request is taken. A request presented in the first ``reg_clk``
-cycle after ``reg_rst_n`` ends is taken once the returned levels are seen low.
+request offered in the first cycle after the reset ends waits for the clear.
+
+The register side enters reset at the third or fourth ``reg_clk`` edge after ``reg_rst_n`` falls, and an
+acknowledge that comes before that edge completes its access. While the register side is in reset
+``reg_ack`` is low and no request is taken. A request presented in the first ``reg_clk`` cycle after
+``reg_rst_n`` ends is taken once the returned levels are seen low.
 
 8.4 Core reset and register requests
 ------------------------------------
@@ -594,7 +613,7 @@ Word      Content
 --------------
 
 The lane registers ``rst_n`` once at its input and uses only that register. After release it clears its
-tables and join in 256 cycles. The sender keeps ``beat_valid`` low until 258 edges after the first edge at
+tables and join in 256 cycles. ``beat_valid`` may first be high at the 258th edge after the first edge at
 which ``rst_n`` is high at the lane pin. The spine's own count of the clear keeps to this.
 
 

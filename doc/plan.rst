@@ -105,11 +105,13 @@ Edge     Stage
 18       ``cand_valid`` register
 =======  ================================================
 
-The table and join reads begin each cycle with the macro's 218 ps clock-to-output (an estimate, from the
-abstract macro model). With 25 ps of setup uncertainty and about 25 ps of flip-flop setup, about 620 ps are
-left for the tag compare at edge 10 and for the compare, forwarding, bitmap merge and write-back of J1 at
-edge 13. J1 works from registered read data and forwards the record written at the same edge, so the join
-takes one hit every cycle.
+The table and join reads begin each cycle with the macro's 218 ps clock-to-output. The kit has one view of
+each macro (``fakeram_256x128`` and ``fakeregfile_128x64``), characterised at 0.7 V and 25 C, and the flow
+times it at SS and FF with a cell derate of 0.90 early and 1.10 late. That delay, and every SS or FF figure
+on a path to or from a macro, is therefore an estimate. With 25 ps of setup uncertainty and about 25 ps of
+flip-flop setup, about 620 ps are left for the tag compare at edge 10 and for the compare, forwarding,
+bitmap merge and write-back of J1 at edge 13. J1 works from registered read data and forwards the record
+written at the same edge, so the join takes one hit every cycle.
 
 
 4. Cell and Area Estimates

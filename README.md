@@ -51,6 +51,11 @@ upper clock nets now route on M6 and M7. Later commits change only documents.
 | Static IR drop | 1% lane, 2% top | lane 0.42% (passed); top: tool row (4.3869% with each lane lumped at one node), own check 1.038% on VDD and 0.893% on VSS (`make ir-spread`, passed) | L20, T40 | 374ce01 |
 | Sign-off | SIGNOFF PASS flat and per partition | lane SIGNOFF PASS (27 checks); top SIGNOFF OPEN (27 passed, `ir` open on its `tool:` row) | L20, T40 | 374ce01 |
 
+The setup and hold slacks of both levels and of flat timing are estimates, because they include paths to
+and from the table, join and queue macros. The kit has one view of each macro (`fakeram_256x128` and
+`fakeregfile_128x64`), characterised at 0.7 V and 25 C, and the flow times it at SS and FF with a cell
+derate of 0.90 early and 1.10 late.
+
 The build's host is an Intel Xeon processor at 2.00 GHz (family 6, model 85) with 15 cores, and
 `make signoff` writes it with the tool versions to `build/host.txt`.
 
@@ -70,7 +75,7 @@ Release 1.2 is signed off as follows:
 - `pme_lane` (L20): **SIGNOFF PASS**, 27 checks, the layout of L18 byte for byte. `signoff run --release` on L20 in the work folder,
   with `lock`, gave SIGNOFF PASS with 29 checks, `record` among them.
 - `pme_top` (T40): **SIGNOFF OPEN**, 27 checks passed and only `ir` open, on its `tool:` row. Setup
-  +34.8 ps at SS, hold +5.1 ps at FF, 226.92 mW.
+  +34.8 ps at SS and hold +5.1 ps at FF (estimates, as noted under Targets and results), 226.92 mW.
 - Own checks on L20 and T40: flat timing, check-targets, scan-shift, ir-spread and the Liberty check of
   the late and early views all pass, and `make handoff` wrote every view with each check a pass.
 
