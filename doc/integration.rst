@@ -31,12 +31,27 @@ early      ``pme_lane_{ss,ff}_early``    with each output's earliest clock to ou
 Netlist    ``6_final.v``, both levels    Final Verilog netlist of each level, with the scan chains
 SPEF       One file a level and corner   Extracted parasitics of both levels at SS, TT and FF
 SDC        One file a level and mode     Clocks, port budgets, case analysis and exceptions of the
-                                         ``func`` and ``shift`` modes
+                                         ``func`` and ``shift`` modes, each reading on its own
 Reports    Flat timing, budgets,         Clock skew and insertion of both levels flat at SS and FF,
            Liberty check                 the port budgets with the measured clock arrivals, and
                                          each view's port arcs against flat timing
 Manifest   One file                      Size, checksum, run and commit of every file above
 =========  ============================  ===========================================================
+
+Each SDC view stands alone with its level's netlist, Liberty views and parasitics. The project's own
+constraints take the reference of every port budget from the sign-off tool's ``at_mean_arrival``, which
+picks the register whose clock arrival is nearest the mean over the level's registers. ``make handoff``
+resolves that register on the released layout with the SS, TT and FF views loaded together, writes it
+into the copy as the ``-reference_pin`` of each budget, and holds the shared constraint files inline.
+The copy's header lists, at each corner, the register's offset from the mean and the register that the
+corner alone gives. In release 1.3 the clock arrival at each copy's register lies within 0.9 ps of the
+arrival at every corner's own choice. In a larger netlist the reference pin takes the block's instance path as a prefix.
+
+The kit's ``ICGx1`` Liberty passes no rising clock edge in OpenSTA while ``SE`` or ``ENA`` is held at 1,
+so the shift mode's case analysis stops the clock at every clock gate and leaves the gated registers
+untimed. The engine's own flat timing and the hand-off set such a constant on the port's other loads
+and leave the gate enables free. An STA run of the shift mode needs the same treatment, or a Liberty
+copy without the condition on the gate's falling-only arc.
 
 
 2. Clocks and Resets

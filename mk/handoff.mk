@@ -128,6 +128,70 @@ liberty-check: $(LIBERTY_CHECK_INPUTS)
 	exit $$status
 
 # -----------------------------------------------------------------------------
+# Standalone SDC views
+# -----------------------------------------------------------------------------
+# The flow's SDCs take each port budget's reference register from the sign-off
+# installation's at_mean_arrival, which is not handed over. The hand-off copy
+# of each mode's SDC names the register that it resolved on the released
+# layout, with the views that sign-off reads at SS, TT and FF loaded together,
+# and holds the shared files inline. Each corner alone then gives the offsets
+# that the copy lists.
+HANDOFF_SDC_DIR     ?= $(BUILD)/handoff_sdc
+HANDOFF_SDC_THREADS ?= 2
+HANDOFF_SDC_CORNERS := SS TT FF
+HANDOFF_SDC_MODES   := func shift
+
+HANDOFF_SDC_BUILD_pme_lane := $(LANE_BUILD)
+HANDOFF_SDC_BUILD_pme_top  := $(TOP_BUILD)
+
+HANDOFF_SDC_LIBS_pme_lane_SS := $(FLAT_MACRO_LIBS)
+HANDOFF_SDC_LIBS_pme_lane_TT := $(FLAT_MACRO_LIBS)
+HANDOFF_SDC_LIBS_pme_lane_FF := $(FLAT_MACRO_LIBS)
+HANDOFF_SDC_LIBS_pme_top_SS  := $(TOP_QUEUE_LIB) $(LANE_BUILD)/pme_lane_ss.lib
+HANDOFF_SDC_LIBS_pme_top_TT  := $(TOP_QUEUE_LIB) $(LANE_BUILD)/pme_lane_tt.lib
+HANDOFF_SDC_LIBS_pme_top_FF  := $(TOP_QUEUE_LIB) $(LANE_BUILD)/pme_lane_ff_early.lib
+
+HANDOFF_SDC_RUN_pme_lane = $(HANDOFF_LANE_RUN)
+HANDOFF_SDC_RUN_pme_top  = $(HANDOFF_TOP_RUN)
+
+handoff_sdc_env = $(LIBERTY_CHECK_ENV) \
+  HANDOFF_ODB=$(HANDOFF_SDC_BUILD_$(1))/6_final.odb \
+  HANDOFF_SPEF=$(HANDOFF_SDC_BUILD_$(1))/6_final.spef \
+  HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+  HANDOFF_RESOLVED=$(HANDOFF_SDC_DIR)/$(1)_$(2).resolved \
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),HANDOFF_MACRO_LIBS_$(corner)="$(HANDOFF_SDC_LIBS_$(1)_$(corner))")
+
+HANDOFF_SDC_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) -exit
+
+.PHONY: handoff-sdc-write
+handoff-sdc-write:
+
+define handoff_sdc_rules
+$(HANDOFF_SDC_DIR)/$(1)_$(2).resolved: $(HANDOFF_SDC_BUILD_$(1))/6_final.odb $(HANDOFF_SDC_BUILD_$(1))/6_final.spef \
+    $(wildcard constraints/$(1)_*.sdc) $(sort $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_LIBS_$(1)_$(corner)))) \
+    scripts/handoff_sdc.tcl scripts/clock_gate_case.tcl
+	mkdir -p $(HANDOFF_SDC_DIR)/logs
+	$(call handoff_sdc_env,$(1),$(2)) HANDOFF_CORNERS="$(HANDOFF_SDC_CORNERS)" HANDOFF_OUT=$$@ \
+	  $(HANDOFF_SDC_OPENROAD) -log $(HANDOFF_SDC_DIR)/logs/$(1)_$(2).log scripts/handoff_sdc.tcl
+
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(corner).measured): \
+    $(HANDOFF_SDC_DIR)/$(1)_$(2)_%.measured: $(HANDOFF_SDC_DIR)/$(1)_$(2).resolved
+	$(call handoff_sdc_env,$(1),$(2)) HANDOFF_CORNERS=$$* HANDOFF_OUT=$$@ \
+	  $(HANDOFF_SDC_OPENROAD) -log $(HANDOFF_SDC_DIR)/logs/$(1)_$(2)_$$*.log scripts/handoff_sdc.tcl
+
+# Rewritten on every hand-off, because the header names the run and commit
+$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc: $(HANDOFF_SDC_DIR)/$(1)_$(2).resolved \
+    $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(corner).measured) \
+    scripts/handoff_sdc.py handoff-sdc-write
+	@test -n "$$(HANDOFF_SDC_RUN_$(1))" || { echo "handoff: name the run of $(1)"; exit 1; }
+	$(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(1)_$(2).sdc --resolved $(HANDOFF_SDC_DIR)/$(1)_$(2).resolved \
+	  --measured $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(corner).measured) \
+	  --run "$$(HANDOFF_SDC_RUN_$(1))" --commit $$$$(git rev-parse HEAD) --out $$@
+endef
+
+$(foreach level,pme_lane pme_top,$(foreach mode,$(HANDOFF_SDC_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+
+# -----------------------------------------------------------------------------
 # Hand-off folder
 # -----------------------------------------------------------------------------
 # Everything comes from the routed levels, the lane's views too. The checks
@@ -153,7 +217,7 @@ handoff_level = \
   $(foreach corner,ss tt ff ss_early ff_early,$(1)/$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib) \
   $(1)/$(1).v=$(2)/6_final.v \
   $(foreach corner,ss tt ff,$(1)/$(1)_$(corner).spef=$(2)/6_final.spef) \
-  $(foreach mode,func shift common budgets,$(1)/sdc/$(1)_$(mode).sdc=constraints/$(1)_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_SDC_MODES),$(1)/sdc/$(1)_$(mode).sdc=$(HANDOFF_SDC_DIR)/$(1)_$(mode).sdc)
 
 HANDOFF_FILES = $(call handoff_level,pme_lane,$(LANE_BUILD),$(LANE_BUILD)) \
                 $(call handoff_level,pme_top,$(TOP_BUILD),$(TOP_VIEW_DIR))
@@ -166,8 +230,8 @@ HANDOFF_JUDGED = $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef $(TOP_BUILD)
 
 HANDOFF_NOTES = \
   --note "Each level's SS, TT and FF parasitics are one extraction, because the kit has one RC rule set." \
-  --note "The SDCs source /opt/signoff/sdc.tcl of the sign-off installation, which is not handed over," \
-  --note "for at_mean_arrival, which counts each port budget from the registers' mean clock arrival." \
+  --note "Each SDC stands alone. Its port budgets count from the register that its header names, nearest" \
+  --note "to the mean clock arrival at SS, TT and FF, with each corner's offset from the mean." \
   --note "The late Liberty views (_ss, _tt, _ff.lib) serve setup and the late side of every check." \
   --note "The early views (_ss_early, _ff_early.lib) serve hold, with each output's earliest clock to output."
 
@@ -180,7 +244,7 @@ handoff:
 	-$(MAKE) LANE_VIEW_STAGE=6_final liberty-check
 	$(MAKE) LANE_VIEW_STAGE=6_final handoff-collect
 
-handoff-views: $(filter-out constraints/%,$(foreach entry,$(HANDOFF_FILES),$(lastword $(subst =, ,$(entry)))))
+handoff-views: $(foreach entry,$(HANDOFF_FILES),$(lastword $(subst =, ,$(entry))))
 
 handoff-collect:
 	@$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --lane-run "$(HANDOFF_LANE_RUN)" \
