@@ -5,7 +5,7 @@ Pachanga-PME Runs
 Each run that decided something is listed below with the stage it reached and its figures. Slack is at SS
 with 5% OCV and 25 ps setup uncertainty. Runs before C01 are before the clock tree (ideal clocks and
 placement parasitics), and hold there is not a sign-off figure. From L01 on, hold is at FF, L01 and L03
-are at global routing parasitics, L05, L07 to L09, L11 to L20, T17 to T25, T27, T29 to T34, T36, T37 and T40 are extracted against the functional SDC (T27
+are at global routing parasitics, L05, L07 to L09, L11 to L21, T17 to T25, T27, T29 to T34, T36, T37 and T40 to T42 are extracted against the functional SDC (T27
 after its third ECO round, with no GDS), T01 is after the tree with placement parasitics, and T07, T10, T16, T28, T35, T38 and T39 are at
 global routing parasitics (T28 was stopped in its ECO rounds once L14 replaced its lane, T35 after its detailed routing, T38 in its
 third ECO round, and T39 after its global routing). Overflow is
@@ -74,6 +74,9 @@ T38    pme_top   global rte  +15.4     0         -4.8        0           --     
 T39    pme_top   global rte  +15.4     0         -4.8        0           --     2,767      r20_release_1_2.rst
 L20    pme_lane  GDS         +8.0      0         +8.5        0           0      3,716      r20_release_1_2.rst
 T40    pme_top   GDS         +32.2     0         +5.1        0           0      2,857      r20_release_1_2.rst
+L21    pme_lane  GDS         +8.0      0         +8.5        0           0      3,716      r21_release_1_3.rst
+T41    pme_top   GDS         +32.2     0         +5.1        0           0      2,857      r21_release_1_3.rst
+T42    pme_top   GDS         +32.2     0         +5.1        0           0      2,857      r21_release_1_3.rst
 =====  ========  ==========  ========  ========  ==========  ==========  =====  =========  ========================
 
 Area is the standard-cell area without macros, and n/r marks a figure that was not recorded.
