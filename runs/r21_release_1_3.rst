@@ -61,6 +61,8 @@ Same: ``make ir-spread``                            22:26        22:34        PA
 Same, pulled to e9f7e54: ``make handoff``           22:06        22:43        every check PASS
 ``HANDOFF_LANE_RUN=L21 HANDOFF_TOP_RUN=T42``
 ``.ci/run``, clean clone of e9f7e54, empty HOME     21:01        21:16        11 passed, 0 failed
+``.ci/run``, clean clone of 0581991, empty HOME     22:49        23:03        11 passed, 0 failed
+``signoff run --release``, lane L21, work folder    22:49        23:31        SIGNOFF PASS, 29 checks
 ==================================================  ===========  ===========  ==============================
 
 At 20:48 a trial of the hand-off step was started from the work folder with its build folder pointed at
@@ -155,7 +157,9 @@ The lane's sign-off run on L21 and the top's on T42 ran with ``--record``:
     pme_top (report.json): power_mw 226.92, setup_slack_ns 0.034785, hold_slack_ns 0.005068, cell_area_um2 2856.73
 
 ``lock`` is not applicable in a clone outside the work folder. Neither run changed runs/signoff.csv: every
-figure that they record equals L20's and T40's. The top's run read setup +34.8 ps at SS and hold +5.1 ps
+figure that they record equals L20's and T40's. In the work folder, with its build folder linked to the
+clone's, ``signoff run --release`` on L21 gave SIGNOFF PASS with 29 checks, ``lock`` and ``record`` (47
+of 47 items) among them. The top's release bars admit no open item, so it was not run there. The top's run read setup +34.8 ps at SS and hold +5.1 ps
 at FF, and its ``ir`` check, tried again, read 4.3869% on VDD and 4.3101% on VSS at ``u_lane0`` with each
 lane's whole current at one node, so the ``tool:`` row stays. Both levels' slack notes say that paths
 through the macros are estimates, since their timing views are typical only.

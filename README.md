@@ -76,7 +76,8 @@ and then `make handoff` build it from that commit.
 
 Release 1.3 is signed off as follows:
 
-- `pme_lane` (L21): **SIGNOFF PASS**, 27 checks, every figure equal to L20's.
+- `pme_lane` (L21): **SIGNOFF PASS**, 27 checks, every figure equal to L20's. `signoff run --release` on
+  L21 in the work folder, with `lock`, gave SIGNOFF PASS with 29 checks, `record` among them.
 - `pme_top` (T42): **SIGNOFF OPEN**, 27 checks passed and only `ir` open, on its `tool:` row, tried
   again. Setup +34.8 ps at SS and hold +5.1 ps at FF (estimates, as noted under Targets and results),
   226.92 mW.
